@@ -42,6 +42,9 @@ package crx_pkg;
   localparam logic [2:0] CRX_MERGE_WINDOW_RESET = 3'd4;
   localparam logic [15:0] CRX_REPLAY_LENGTH_RESET = 16'd1024;
 
+  // a mixed pattern, so that silent or constant input never matches it after reset
+  localparam logic [23:0] CRX_SYNC_PATTERN_RESET = 24'h89BED6;
+
   // bin centre in 2 MHz steps from lane 0's lowest bin; k = 0 also stands at +16 MHz
   function automatic logic signed [7:0] crx_bin_step(input logic [5:0] bin, input logic alias_high);
     logic [1:0] lane;
