@@ -1,0 +1,15 @@
+module crx_clk_mux (
+  input  logic clk0,
+  input  logic clk1,
+  input  logic select,
+  output logic clk_out
+);
+
+  sg13g2_mux2_2 u_cell (
+    .X(clk_out),
+    .A0(clk0),
+    .A1(clk1),
+    .S(select)
+  );
+
+endmodule
