@@ -1,7 +1,7 @@
 package crx_pkg;
 
   // sizing
-  localparam int CRX_TAPS = 4;
+  localparam int CRX_TAPS = 3;
   localparam int CRX_LANES = 3;
   localparam int CRX_BINS = 48;
   localparam int CRX_PIPE_BINS = 24;
