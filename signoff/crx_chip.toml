@@ -2,9 +2,24 @@ include = "signoff/crx_chip.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/chip/synth/crx_chip.v"
-def = "build/chip/crx_chip_final.def"
-gds = "build/chip/crx_chip.gds"
+synth = "build/chip_flow/synth/crx_chip.v"
+def = "build/chip_flow/crx_chip_final.def"
+gds = "build/chip_flow/crx_chip.gds"
+
+[[macro]]
+name = "crx_core"
+lef = "build/chip_flow/core_views/crx_core.lef"
+gds = "build/core/crx_core.gds"
+lib = { slow = "build/chip_flow/core_views/crx_core_slow.lib", typical = "build/chip_flow/core_views/crx_core_typ.lib", fast = "build/chip_flow/core_views/crx_core_fast.lib" }
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of scan chains 3 and 4 where a chain changes clock or edge"
+
+[[timing.macro_pin]]
+name = ["u_pad_host_d_*.u_cell/pad", "u_pad_host_clk_out.u_cell/pad", "u_pad_spi_miso.u_cell/pad", "u_pad_scan_out_*.u_cell/pad"]
+reason = "the board's 10 pF lies above the 16 mA output pad's Liberty limit of 2.1 pF but within its delay tables, which reach 15 pF"
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
