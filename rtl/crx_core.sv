@@ -36,6 +36,17 @@ module crx_core
   output logic [3:0]  scan_out
 );
 
+  // the port reset is taken through a synchronizer of its own, so its fan-out gets a whole period
+  logic rst_n;
+
+  crx_rst_sync u_core_rst_sync (
+    .clk(core_clk),
+    .rst_in_n(core_rst_n),
+    .test_mode(test_mode),
+    .test_rst_n(core_rst_n),
+    .rst_out_n(rst_n)
+  );
+
   // boundary registers, inputs
   logic [2:0][15:0] lane_sample_q;
   logic [2:0]       lane_valid_q;
@@ -46,8 +57,8 @@ module crx_core
   logic [15:0]      reg_wdata_q;
   logic             tx_phase_q;
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
       lane_sample_q <= '0;
       lane_valid_q <= '0;
       lane_overflow_q <= '0;
@@ -91,7 +102,7 @@ module crx_core
 
   crx_regs u_regs (
     .clk(core_clk),
-    .rst_n(core_rst_n),
+    .rst_n(rst_n),
     .reg_req(reg_req_q),
     .reg_write(reg_write_q),
     .reg_addr(reg_addr_q),
@@ -125,7 +136,7 @@ module crx_core
 
   crx_capture_ctl u_capture_ctl (
     .clk(core_clk),
-    .rst_n(core_rst_n),
+    .rst_n(rst_n),
     .capture_enable(capture_enable),
     .core_reset(core_reset),
     .drain_idle(drain_idle),
@@ -138,7 +149,7 @@ module crx_core
   logic datapath_rst_request_n;
   logic datapath_rst_n;
 
-  assign datapath_rst_request_n = core_rst_n && !datapath_hold;
+  assign datapath_rst_request_n = rst_n && !datapath_hold;
 
   crx_rst_sync u_datapath_rst_sync (
     .clk(core_clk),
@@ -151,8 +162,8 @@ module crx_core
   // lane resets are held one cycle here and at the chip side
   logic [2:0] lane_reset_q;
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
       lane_reset_q <= '0;
     end else begin
       lane_reset_q <= lane_reset;
@@ -165,8 +176,8 @@ module crx_core
   logic [GATES-1:0] gate_enable;
   logic [GATES-1:0] gated_clk;
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
       gate_enable <= '0;
     end else begin
       gate_enable <= {GATES{clock_on}};
@@ -368,8 +379,8 @@ module crx_core
 
   // boundary registers, outputs
   // tx_valid is forced low while the playback clock is stopped, since its flops then hold their last value
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
       tx_data <= CRX_IDLE_WORD;
       tx_valid <= 1'b0;
       ctl_capture <= 1'b0;
