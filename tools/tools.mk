@@ -1,0 +1,11 @@
+TOOLS_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+
+# synthesis
+SYNTHESIS = gatesyn $(TOOLS_DIR)/synth.tcl
+
+# layout: the router runs OpenROAD's scripts and the stock flow
+export OPENROAD_EXE := $(shell command -v laypnr)
+LAYOUT = $(OPENROAD_EXE) -no_splash -exit
+
+# equivalence
+EQUIVALENCE = $(TOOLS_DIR)/eqcheck.sh
