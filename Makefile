@@ -1,0 +1,45 @@
+ROOT := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+
+include $(ROOT)/flow/crx_core/core.mk
+include $(ROOT)/flow/crx_chip/chip.mk
+include $(ROOT)/verify/verify.mk
+-include $(ROOT)/model/murphi/model.mk
+
+.PHONY: ci test units model-checks bench docs signoff-rtl signoff-rtl-core early \
+  flow-ci place route signoff handoff clean
+
+# the landing test: every step runs, and the last line counts them
+ci test:
+	$(ROOT)/scripts/run_steps.sh model-checks units signoff-rtl signoff-rtl-core core-gpl core-check \
+	  core-check-test core-eqcheck early docs
+
+# reference model checks
+model-checks:
+	cd $(ROOT) && python3 model/check_edge_channel.py
+	cd $(ROOT) && python3 model/check_discriminator.py
+	cd $(ROOT) && python3 model/gen_coef.py --check
+
+# unit benches
+units:
+	bash $(ROOT)/tests/unit/chan/run.sh
+	bash $(ROOT)/tests/unit/det/run.sh
+	bash $(ROOT)/tests/unit/arb/run.sh
+	bash $(ROOT)/tests/unit/chip/run.sh
+
+# the chip bench alone, outside the sign-off command
+bench:
+	bash $(ROOT)/tests/run_bench.sh
+
+# sign-off of the sources: lock, design description and bench, at both levels
+signoff-rtl:
+	cd $(ROOT) && signoff run signoff/crx_chip.toml --only lock,design,bench
+signoff-rtl-core:
+	cd $(ROOT) && signoff run signoff/crx_core.toml --only lock,design,bench
+
+# constraints held to the limits before routing, at both levels
+early: core-early chip-early
+
+docs:
+	bash $(ROOT)/doc/check_docs.sh
+
+place: core-place chip-place

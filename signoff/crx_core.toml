@@ -1,0 +1,49 @@
+include = "signoff/crx_core.limits.toml"
+design = "designs/crx_core.json"
+
+[files]
+synth = "build/core/synth/crx_core.v"
+def = "build/core/crx_core_final.def"
+gds = "build/core/crx_core.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/crx_core.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/crx_core_shift.sdc"]
+
+# every port is registered on both sides, so each side takes half the period
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 3.676]
+output_ns = [0.0, 3.676]
+driver = "sg13g2_buf_4"
+load_ff = 10
+against = "mean"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 25.0]
+output_ns = [0.0, 25.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+against = "mean"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by placement after the first global placement; the RTL leaves scan_in unread and ties scan_out low"
