@@ -16,7 +16,7 @@ ci test:
 # reference model checks
 model-checks:
 	cd $(ROOT) && python3 model/check_edge_channel.py
-	cd $(ROOT) && python3 model/check_discriminator.py
+	cd $(ROOT) && python3 -m model.check_discriminator
 	cd $(ROOT) && python3 model/gen_coef.py --check
 
 # unit benches

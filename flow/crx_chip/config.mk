@@ -49,4 +49,10 @@ export DONT_USE_CELLS += sg13g2_dlygate4sd1_1
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.0
 export TNS_END_PERCENT = 100
+export PRE_RESIZE_TCL = $(CRX_FLOW)/place_prep.tcl
 export POST_RESIZE_TCL = $(CRX_ROOT)/flow/crx_core/place_repair.tcl
+
+# clock trees, routing and finishing, each stage's settings in a file of its own
+include $(CRX_FLOW)/cts.mk
+include $(CRX_FLOW)/route.mk
+include $(CRX_FLOW)/finish.mk

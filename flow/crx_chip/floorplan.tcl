@@ -125,3 +125,46 @@ unit_region spi south $south_split $core_x1 {u_spi.*}
 
 unit_region host east {*}[pad_span east [concat [bits host_d 8] host_clk_out]] {u_host_tx.*}
 unit_region clocks north {*}[pad_span north {core_clk rst_n test_mode scan_en}] {u_clk_rst.*}
+
+# Synthesis names plain logic _NNNN_, and the registers at the core boundary
+# after the chip's own signals, so neither matches a unit. Left free, the
+# placer spreads them from the middle of the block to whichever side is
+# nearest, up to 1.8 mm from the logic they serve, and the channels then
+# overflow. Each joins the unit that most of its neighbours belong to, over
+# nets of a dozen pins or fewer; clocks, resets and scan enable belong to no
+# unit and are left out.
+set group_of [dict create]
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] { dict set group_of [$inst getName] $group }
+}
+set joined 0
+for {set round 0} {$round < 50} {incr round} {
+  set changed 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE" || [$inst isFixed] || [dict exists $group_of [$inst getName]]} continue
+    set tally [dict create]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 12} continue
+      foreach other [$net getITerms] {
+        set name [[$other getInst] getName]
+        if {[dict exists $group_of $name]} { dict incr tally [dict get $group_of $name] }
+      }
+    }
+    if {![dict size $tally]} continue
+    set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $tally] 0]
+    $best addInst $inst
+    dict set group_of [$inst getName] $best
+    incr joined
+    set changed 1
+  }
+  if {!$changed} break
+}
+set free 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE" && ![$inst isFixed] && ![dict exists $group_of [$inst getName]]} { incr free }
+}
+utl::info FLW 960 "$joined cells joined the unit of their neighbours in $round rounds; $free stay free"
+foreach group [$block getGroups] {
+  utl::info FLW 963 "unit [$group getName]: [llength [$group getInsts]] instances"
+}

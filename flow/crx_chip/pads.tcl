@@ -101,6 +101,10 @@ foreach inst [$block getInsts] {
 }
 set bond_size 70.0
 place_bondpad -bond bondpad_70x70 -offset [list [expr {(80.0 - $bond_size) / 2.0}] [expr {-$bond_size}]] $pads
-place_io_terminals */pad
+
+# The ports go on the bond pads alone. The I/O cells' own pad pins, which
+# the bond pads meet edge to edge, would give each port a second pin, and
+# the router's checker takes a port of one pin only.
+place_io_terminals IO_BOND_*/pad
 
 remove_io_rows

@@ -26,6 +26,7 @@ proc pin_net {iterm name} {
 proc shift_clock {inst} {
   set net [[$inst findITerm CLK] getNet]
   set inverted 0
+  set domain ""
   for {set depth 0} {$depth < 16} {incr depth} {
     set driver ""
     foreach iterm [$net getITerms] {
@@ -36,12 +37,12 @@ proc shift_clock {inst} {
     switch -glob $master {
       sg13g2_IOPadIn {
         set port [[lindex [[[$driver findITerm pad] getNet] getBTerms] 0] getName]
-        return [list $port [expr {$inverted % 2 ? "fall" : "rise"}]]
+        return [concat [list $port [expr {$inverted % 2 ? "fall" : "rise"}]] $domain]
       }
       sg13g2_inv_* { incr inverted ; set net [[$driver findITerm A] getNet] }
       sg13g2_buf_* { set net [[$driver findITerm A] getNet] }
       sg13g2_slgcp_* { set net [[$driver findITerm CLK] getNet] }
-      sg13g2_mux2_* { set net [[$driver findITerm A1] getNet] }
+      sg13g2_mux2_* { set domain host ; set net [[$driver findITerm A1] getNet] }
       default { utl::error FLW 983 "clock of [$inst getName] passes $master" }
     }
   }
@@ -156,13 +157,17 @@ proc stitch {name data start_clock start_edge x y keys exit} {
 
 set core [lindex [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq "crx_core" ? $inst : [continue]} }] 0]
 
-# Chain 3 leaves crx_core and runs through the chip's core_clk and host flops,
-# the falling-edge ones first; its pad leaves the core's scan output.
+# Chain 3 leaves crx_core and runs through the chip's host flops, the
+# falling-edge ones first, and then through its core_clk flops; its pad leaves
+# the core's scan output. The host flops shift on core_clk through the test
+# muxes, but in functional mode they run on the divided clocks, and a hop from
+# a core_clk flop into one of them would need a nanosecond of hold padding: so
+# the chain crosses between the two only once, from the host flops on.
 set exit [pad_pin scan_out\[3\] c2p]
 $exit disconnect
 lassign [[$core findITerm scan_out\[3\]] getAvgXY] - x y
 stitch 3 [[$core findITerm scan_out\[3\]] getNet] [[$core findITerm core_clk] getNet] rise $x $y \
-  {{core_clk fall} {core_clk rise}} $exit
+  {{core_clk fall host} {core_clk rise host} {core_clk rise}} $exit
 
 # Chain 4 runs through the ADC and SPI flops, every falling segment before
 # every rising one; its pad leaves the tie-off of the RTL.
@@ -173,7 +178,7 @@ lassign [$entry getAvgXY] - x y
 stitch 4 [pin_net $entry pad_scan_in_4] "" "" $x $y \
   {{adc_clk0 fall} {adc_clk1 fall} {adc_clk2 fall} {spi_clk fall} {adc_clk0 rise} {adc_clk1 rise} {adc_clk2 rise} {spi_clk rise}} $exit
 
-set known {{core_clk fall} {core_clk rise} {adc_clk0 fall} {adc_clk1 fall} {adc_clk2 fall} {spi_clk fall}
+set known {{core_clk fall host} {core_clk rise host} {core_clk rise} {adc_clk0 fall} {adc_clk1 fall} {adc_clk2 fall} {spi_clk fall}
   {adc_clk0 rise} {adc_clk1 rise} {adc_clk2 rise} {spi_clk rise}}
 foreach key [dict keys $segments] {
   if {$key ni $known} { utl::error FLW 987 "scan: flops on $key belong to no chain" }

@@ -1,0 +1,151 @@
+# One corner per session: with several loaded, a generated clock's latency
+# mixes them, and the host figures would set slow data against a fast clock.
+foreach lib $::env(FIGURE_LIBS) { read_liberty $lib }
+read_db $::env(DATABASE)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+switch $::env(PARASITICS) {
+  extracted { source [file join [file dirname [info script]] extract.tcl] }
+  global_route { estimate_parasitics -global_routing }
+  default { estimate_parasitics -placement }
+}
+set corner $::env(CORNER)
+
+# targets, in ns; FIGURE_LIMITS="name=value ..." replaces any of them
+set limits [dict create \
+  adc_insertion 3.5 adc_skew 0.5 adc_data_spread 0.8 adc_setup 0.0 adc_hold 0.0 \
+  host_spread 1.0 core_insertion 3.5 core_skew 0.7]
+if {[info exists ::env(FIGURE_LIMITS)]} {
+  foreach item $::env(FIGURE_LIMITS) {
+    lassign [split $item =] name value
+    if {![dict exists $limits $name]} { puts "FAIL unknown target $name" ; exit 1 }
+    dict set limits $name $value
+  }
+}
+
+set failures 0
+proc figure {name value limit kind} {
+  global corner failures
+  if {$value eq ""} {
+    puts [format "FIGURE %-5s %-28s %8s  FAIL (not measured)" $corner $name -]
+    incr failures
+    return
+  }
+  set pass [expr {$kind eq "max" ? $value <= $limit : $value >= $limit}]
+  if {!$pass} { incr failures }
+  puts [format "FIGURE %-5s %-28s %8.3f  %s %.3f  %s" $corner $name $value \
+    [expr {$kind eq "max" ? "<=" : ">="}] $limit [expr {$pass ? "pass" : "FAIL"}]]
+}
+
+proc spread {values} {
+  if {![llength $values]} { return "" }
+  set values [lsort -real $values]
+  expr {[lindex $values end] - [lindex $values 0]}
+}
+
+proc largest {values} {
+  if {![llength $values]} { return "" }
+  lindex [lsort -real $values] end
+}
+
+proc smallest {values} {
+  if {![llength $values]} { return "" }
+  lindex [lsort -real $values] 0
+}
+
+proc register {pattern} {
+  set cells [get_cells -quiet $pattern]
+  if {[llength $cells] != 1} { return "" }
+  return $cells
+}
+
+# adc capture trees
+# A capture flop's clock arrives from the rising edge of the pin (I) or from
+# its falling edge through the inverter (Q). The falling edge stands half a
+# period after the rising one, far beyond any latency, which tells the two
+# apart; each is counted from its own edge.
+foreach lane {0 1 2} {
+  set clock [get_clocks adc_clk$lane]
+  set half [expr {[get_property $clock period] / 2.0}]
+  set latencies {}
+  set flops {}
+  foreach kind {capture_i capture_q} {
+    for {set bit 0} {$bit < 8} {incr bit} {
+      set flop [register "u_lane$lane.u_capture.$kind\\\[$bit\\\]*"]
+      if {$flop eq ""} { puts "no $kind\[$bit\] in lane $lane" ; continue }
+      lappend flops $flop
+      set arrival [get_property [get_pins -of_objects $flop -filter "name == CLK"] arrival_max_rise]
+      if {$arrival >= $half} { set arrival [expr {$arrival - $half}] }
+      lappend latencies $arrival
+      puts [format "ADC_CLOCK %-5s lane %d %s\[%d\] %.3f" $corner $lane $kind $bit $arrival]
+    }
+  }
+  if {[llength $latencies] != 16} { set latencies {} }
+  figure "adc$lane\_insertion" [largest $latencies] [dict get $limits adc_insertion] max
+  figure "adc$lane\_skew" [spread $latencies] [dict get $limits adc_skew] max
+
+  # pad to capture flop, both edges of every data pin into both flops
+  set delays {}
+  for {set bit 0} {$bit < 8} {incr bit} {
+    set port [get_ports "adc_d$lane\\\[$bit\\\]"]
+    foreach edge {-rise_from -fall_from} {
+      foreach flop $flops {
+        if {![string match "*capture_?\\\[$bit\\\]*" [get_full_name $flop]]} continue
+        set path [lindex [find_timing_paths -path_delay max $edge $port \
+          -to [get_pins -of_objects $flop -filter "name == D"]] 0]
+        if {$path eq ""} continue
+        set points [get_property $path points]
+        lappend delays [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+      }
+    }
+  }
+  if {[llength $delays] != 32} { set delays {} }
+  puts [format "ADC_DATA %-5s lane %d %d delays %.3f to %.3f" $corner $lane [llength $delays] \
+    [expr {[llength $delays] ? [smallest $delays] : 0}] [expr {[llength $delays] ? [largest $delays] : 0}]]
+  figure "adc$lane\_data_spread" [spread $delays] [dict get $limits adc_data_spread] max
+
+  # capture slack at the pads
+  set ports [get_ports "adc_d$lane\[*\]"]
+  set setup [lindex [find_timing_paths -path_delay max -from $ports] 0]
+  set hold [lindex [find_timing_paths -path_delay min -from $ports] 0]
+  figure "adc$lane\_setup_slack" [expr {$setup eq "" ? "" : [get_property $setup slack]}] [dict get $limits adc_setup] min
+  figure "adc$lane\_hold_slack" [expr {$hold eq "" ? "" : [get_property $hold slack]}] [dict get $limits adc_hold] min
+}
+
+# host port
+source [file join [file dirname [info script]] host_delays.tcl]
+set host_delays [host_output_delays]
+dict for {key delay} $host_delays {
+  puts [format "HOST %-5s %-14s out %-4s from %-4s %.3f" $corner {*}$key $delay]
+}
+set host_delays [dict values $host_delays]
+if {[llength $host_delays] != 36} {
+  puts "HOST $corner [llength $host_delays] of 36 delays found"
+  set host_delays {}
+}
+figure host_spread [spread $host_delays] [dict get $limits host_spread] max
+
+# Core tree at the chip level: every core_clk register and the clock pin of
+# crx_core. The block's own tree is not added; the flat figure counts it.
+set core_arrivals {}
+set host_pins [all_registers -clock {host_clk host_clk_q} -clock_pins]
+foreach pin [all_registers -clock core_clk -rise_clock core_clk -clock_pins] {
+  if {[lsearch -exact $host_pins $pin] >= 0} continue
+  lappend core_arrivals [get_property $pin arrival_max_rise]
+}
+set core_pin [get_pins u_core/core_clk]
+set core_pin_arrival [get_property $core_pin arrival_max_rise]
+lappend core_arrivals $core_pin_arrival
+puts [format "CORE %-5s %d clock pins, crx_core pin %.3f, earliest %.3f, latest %.3f" $corner \
+  [llength $core_arrivals] $core_pin_arrival [smallest $core_arrivals] [largest $core_arrivals]]
+if {[llength $core_arrivals] < 2} { set core_arrivals {} }
+figure core_insertion [largest $core_arrivals] [dict get $limits core_insertion] max
+figure core_skew [spread $core_arrivals] [dict get $limits core_skew] max
+
+if {$failures} {
+  puts "FIGURES $corner: $failures failed"
+  exit 1
+}
+puts "FIGURES $corner: all met"
