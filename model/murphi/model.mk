@@ -1,0 +1,5 @@
+# protocol models, run outside CI
+.PHONY: model
+model:
+	model/murphi/run.sh
+	model/murphi/run.sh --seeded
