@@ -90,14 +90,16 @@
       "+test=spi",
       "+test=adc_margin",
       "+test=host"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/chan.py",
   "macros": [
     "RM_IHPSG13_1P_64x64_c2_bm_bist",
     "RM_IHPSG13_2P_256x32_c2_bm_bist",
-    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "crx_core"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -71,7 +71,8 @@
       "+test=spi",
       "+test=adc_margin",
       "+test=host"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/chan.py",
