@@ -39,7 +39,7 @@ QUEUE_DEPTH = 4
 ENTRIES = 8
 SLOTS = 4
 RECORD_MAX = 64
-CREDIT_START = 128
+CREDIT_START = 64
 CREDIT_CAP = 128
 MATCH_AGE_LIMIT = 120     # an entry matches only while its start age is below this
 WAIT_AGE_LIMIT = 118      # a waiting entry older than this is dropped, never granted
@@ -566,11 +566,10 @@ class Slot:
                 first = 0
             if release:
                 busy = False
-        # before its first record a slot banks at most one frame of credit, so replays granted
-        # together stay as far apart as their first records
-        if self.busy and tick[self.lane]:
-            cap = CREDIT_START + 2 if self.first else CREDIT_CAP
-            credit = min(cap, credit + (2 if age_now >= 2 else 1))
+        # credit is earned from the first record on, so replays granted together stay as far apart
+        # as their first records
+        if self.busy and tick[self.lane] and not self.first:
+            credit = min(CREDIT_CAP, credit + (2 if age_now >= 2 else 1))
         abort_pending = busy and abort_now
 
         eligible = self.busy and not take and not self.take_q and (abort_now or length_now == RECORD_MAX

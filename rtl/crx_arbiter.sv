@@ -107,7 +107,6 @@ module crx_arbiter
 
   assign lane_off = lane_abort_q | {3{!capture_q}};
   assign capture_on = capture_q;
-  assign empty = queue_count == 3'd0 && !in_valid[0] && !in_valid[1] && !aged_valid[0] && !aged_valid[1];
 
   // bins 48 to 63 never occur; their lane reads as stopped
   logic [6:0] lane_index [4];
@@ -170,6 +169,7 @@ module crx_arbiter
   assign pop = queue_count != 3'd0;
   assign removed = pop && (lane_stopped[head_lane] || head.dead);
   assign handle = pop && !removed;
+  assign empty = queue_count == 3'd0 && !in_valid[0] && !in_valid[1] && !aged_valid[0] && !aged_valid[1];
 
   // entries
   entry_state_t entry_state [ENTRIES];
@@ -207,6 +207,7 @@ module crx_arbiter
   endfunction
 
   logic [47:0] head_neighbours_q;
+  logic [47:0] head_bin_q;
   logic [7:0]  head_low;
   logic [7:0]  head_high;
 
@@ -221,7 +222,7 @@ module crx_arbiter
     for (int i = 0; i < ENTRIES; i++) begin
       logic matched;
       matched = handle && entry_state[i] != ENTRY_FREE && !entry_off[i]
-                && entry_cover[i][head.bin]
+                && |(entry_cover[i] & head_bin_q)
                 && {1'b0, entry_age[i]} >= head_low && {1'b0, entry_age[i]} <= head_high
                 && entry_age[i] < MATCH_AGE_LIMIT;
       match_open[i] = matched && entry_state[i] == ENTRY_OPEN;
@@ -539,9 +540,9 @@ module crx_arbiter
     count_next = base_count + 3'(accept[0]) + 3'(accept[1]);
   end
 
-  // the next head's neighbour vector and age window are prepared a cycle ahead, off the
-  // match path; the window uses the merge window that window_q takes at the same edge, and the
-  // bounds of every possible next head are formed before the selection
+  // the next head's neighbour vector, its bin as one bit and its age window are prepared a cycle
+  // ahead, off the match path; the window uses the merge window that window_q takes at the same
+  // edge, and the bounds of every possible next head are formed before the selection
   function automatic logic [15:0] window_bounds(input logic [6:0] age, input logic [2:0] window);
     logic [7:0] low;
     logic [7:0] high;
@@ -568,6 +569,7 @@ module crx_arbiter
     if (!rst_n) begin
       queue_count <= 3'd0;
       head_neighbours_q <= '0;
+      head_bin_q <= '0;
       head_low <= 8'd0;
       head_high <= 8'd0;
       for (int k = 0; k < DEPTH; k++) begin
@@ -577,6 +579,7 @@ module crx_arbiter
       queue_count <= count_next;
       queue <= queue_next;
       head_neighbours_q <= neighbour_vector(queue_next[0].bin);
+      head_bin_q <= 48'(64'd1 << queue_next[0].bin);
       head_low <= bounds_next[15:8];
       head_high <= bounds_next[7:0];
     end

@@ -31,7 +31,7 @@ module crx_replay (
   output logic [2:0]  release_index
 );
 
-  localparam logic [7:0] CREDIT_START = 8'd128;
+  localparam logic [7:0] CREDIT_START = 8'd64;
   localparam logic [7:0] CREDIT_CAP = 8'd128;
   localparam logic [6:0] OVERRUN_AGE = 7'd127;
 
@@ -99,15 +99,12 @@ module crx_replay (
   logic       spend;
   logic       finish;
 
-  // before its first record a slot banks at most one frame of credit, so replays granted together
-  // stay as far apart as their first records and do not all fall due in the same frame
-  logic [8:0] credit_limit_now;
-
-  assign credit_earned = lane_tick ? (age_now >= 7'd2 ? 8'd2 : 8'd1) : 8'd0;
-  assign credit_limit_now = first ? 9'(CREDIT_START) + 9'd2 : 9'(CREDIT_CAP);
+  // credit is earned from the first record on, so replays granted together stay as far apart as
+  // their first records and do not all fall due in the same frame
+  assign credit_earned = (lane_tick && !first) ? (age_now >= 7'd2 ? 8'd2 : 8'd1) : 8'd0;
   assign credit_kept = {1'b0, credit} + {1'b0, credit_earned};
   assign credit_taken = {1'b0, credit - 8'(length)} + {1'b0, credit_earned};
-  assign credit_kept_capped = credit_kept > credit_limit_now ? credit_limit_now[7:0] : credit_kept[7:0];
+  assign credit_kept_capped = credit_kept > 9'(CREDIT_CAP) ? CREDIT_CAP : credit_kept[7:0];
   assign credit_taken_capped = credit_taken > 9'(CREDIT_CAP) ? CREDIT_CAP : credit_taken[7:0];
   assign next_taken = next + length;
   assign remaining_taken = remaining - 16'(length);

@@ -9,6 +9,7 @@ sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 python=${PYTHON:-python3}
 
 mkdir -p "$out"
+rm -rf "$out/obj"
 cases=${*:-$($python "$here/cases.py" list)}
 
 if ! verilator --binary --timing -j 1 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
