@@ -1,0 +1,366 @@
+"""ADC sample files and expected bin samples of the chip testbench (run from the repository root)."""
+
+import argparse
+import math
+import pathlib
+import re
+import sys
+
+import numpy as np
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT))
+
+from model import chan  # noqa: E402
+from model import detect  # noqa: E402
+
+OUT = pathlib.Path(__file__).resolve().parent
+TAPS = int(re.search(r"CRX_TAPS = (\d+);", (ROOT / "rtl" / "crx_pkg.sv").read_text()).group(1))
+RATE_MHZ = 32.0
+SPS = 32
+FRAME = 8
+PHASES = 16
+LANES = 3
+
+PATTERN = 0x6B2A71
+SYNC_LENGTH = 24
+THRESHOLD = 22
+
+# info file layout
+INFO_HEADER = 9
+INFO_PACKET = 6
+FLAG_EDGE = 1
+FLAG_DROP = 2
+FLAG_ANY = 8
+
+
+def pattern_bits(pattern, length):
+    """Transmitted order: the oldest decision, pattern bit length-1, goes first."""
+    return [(pattern >> (length - 1 - n)) & 1 for n in range(length)]
+
+
+def gaussian_taps(bt=0.5, span=3):
+    t = np.arange(-span * SPS, span * SPS + 1) / SPS
+    sigma = math.sqrt(math.log(2)) / (2 * math.pi * bt)
+    taps = np.exp(-t * t / (2 * sigma * sigma))
+    return taps / taps.sum()
+
+
+def gfsk(bits, index=0.5):
+    """Complex envelope at 32 samples per symbol, 1 Msym/s, unit amplitude."""
+    nrz = np.repeat(np.asarray(bits, dtype=float) * 2.0 - 1.0, SPS)
+    freq = np.convolve(nrz, gaussian_taps(), mode="same")
+    phase = np.cumsum(freq) * math.pi * index / SPS
+    envelope = np.ones(len(phase))
+    ramp = np.sin(np.linspace(0, math.pi / 2, SPS)) ** 2
+    envelope[:SPS] = ramp
+    envelope[-SPS:] = ramp[::-1]
+    return envelope * np.exp(1j * phase)
+
+
+class Packet:
+    def __init__(self, freq_mhz, start_us, amplitude=40.0, payload=24, flags=0):
+        self.freq = freq_mhz
+        self.start = int(round(start_us * RATE_MHZ))
+        self.amplitude = amplitude
+        self.payload = payload
+        self.flags = flags
+        self.bits = None
+        self.edge = abs(round(self.freq) % 2) == 1
+
+    def lane_offsets(self):
+        """Lanes that see the packet and its frequency there (MHz from the lane centre)."""
+        result = []
+        for lane in range(LANES):
+            offset = self.freq - 32.0 * lane
+            if -16.0 <= offset <= 16.0:
+                result.append((lane, offset))
+        return result
+
+    def bins(self):
+        """Global bins that can carry a detection of this packet."""
+        found = set()
+        for lane, offset in self.lane_offsets():
+            for k in range(16):
+                for alias in (-32.0, 0.0, 32.0):
+                    if abs(offset + alias - (k - 8) * 2.0) <= 2.0:
+                        found.add(16 * lane + k)
+        return sorted(found)
+
+    def sync_start(self):
+        return self.start + 8 * SPS
+
+    def sync_end(self):
+        return self.sync_start() + SYNC_LENGTH * SPS
+
+    def envelope(self, rng):
+        if self.bits is None:
+            first = pattern_bits(PATTERN, SYNC_LENGTH)[0]
+            preamble = [(first + 1 + n) & 1 for n in range(8)]
+            payload = list(rng.integers(0, 2, self.payload))
+            self.bits = preamble + pattern_bits(PATTERN, SYNC_LENGTH) + payload
+        return gfsk(self.bits)
+
+
+class Tone:
+    def __init__(self, freq_mhz, amplitude, lane, start_us=None, stop_us=None):
+        self.freq = freq_mhz
+        self.amplitude = amplitude
+        self.lane = lane
+        self.start = None if start_us is None else int(round(start_us * RATE_MHZ))
+        self.stop = None if stop_us is None else int(round(stop_us * RATE_MHZ))
+
+
+class Case:
+    def __init__(self, name, duration_us, packets, tones=(), noise=1.0, seed=1, bins_lanes=()):
+        self.name = name
+        self.samples = int(round(duration_us * RATE_MHZ))
+        self.packets = list(packets)
+        self.tones = list(tones)
+        self.noise = noise
+        self.seed = seed
+        self.bins_lanes = tuple(bins_lanes)
+
+    def lane_signals(self, seed):
+        rng = np.random.default_rng(seed)
+        signal = np.zeros((LANES, self.samples), dtype=complex)
+        n = np.arange(self.samples)
+        for packet in self.packets:
+            envelope = packet.envelope(rng)
+            carrier_phase = rng.uniform(0, 2 * math.pi)
+            stop = min(self.samples, packet.start + len(envelope))
+            index = np.arange(packet.start, stop)
+            for lane, offset in packet.lane_offsets():
+                rotation = np.exp(1j * (2 * math.pi * offset / RATE_MHZ * index + carrier_phase))
+                signal[lane, packet.start:stop] += packet.amplitude * envelope[:stop - packet.start] * rotation
+        for tone in self.tones:
+            part = slice(tone.start, tone.stop)
+            signal[tone.lane][part] += tone.amplitude * np.exp(1j * 2 * math.pi * tone.freq / RATE_MHZ * n[part])
+        words = []
+        for lane in range(LANES):
+            noisy = signal[lane] + self.noise * (rng.standard_normal(self.samples)
+                                                 + 1j * rng.standard_normal(self.samples))
+            i = np.clip(np.round(noisy.real), -128, 127).astype(np.int64)
+            q = np.clip(np.round(noisy.imag), -128, 127).astype(np.int64)
+            words.append((i, q))
+        return words
+
+
+def detections(i, q, lane):
+    """Detections of one lane for each of the 16 alignments: {phase: [(frame, Detection)]}."""
+    result = {}
+    for phase in range(PHASES):
+        frames = chan.channelize_array(i[phase:], q[phase:], TAPS)
+        pipes = [detect.DetectPipe(p, PATTERN, SYNC_LENGTH, THRESHOLD) for p in range(2)]
+        found = []
+        for j in range(frames.shape[0]):
+            for k in range(16):
+                word = ((int(frames[j, k, 0]) & 0xFF) << 8) | (int(frames[j, k, 1]) & 0xFF)
+                hit = pipes[k // 8].sample(lane, k % 8, j % detect.RING_FRAMES, word)
+                if hit is not None:
+                    found.append((j, hit))
+        result[phase] = found
+    return result
+
+
+def verify(case, words):
+    """Every detection belongs to a packet, and every packet is detected in every alignment."""
+    problems = []
+    detected = {}
+    for lane in range(LANES):
+        i, q = words[lane]
+        for phase, hits in detections(i, q, lane).items():
+            for frame, hit in hits:
+                sample = phase + FRAME * frame + 16 * TAPS - 1
+                owner = None
+                for number, packet in enumerate(case.packets):
+                    early = packet.sync_end() - 3 * SPS
+                    late = packet.sync_end() + 4 * SPS + 16 * TAPS
+                    if hit.bin in packet.bins() and early <= sample <= late:
+                        owner = number
+                if owner is None:
+                    problems.append(f"lane {lane} phase {phase} stray {hit} at frame {frame}")
+                else:
+                    detected.setdefault((owner, lane), set()).add(phase)
+    for number, packet in enumerate(case.packets):
+        if not any(len(detected.get((number, lane), ())) == PHASES for lane, _ in packet.lane_offsets()):
+            problems.append(f"packet {number} at {packet.freq} MHz missed in some alignment")
+    return problems
+
+
+def bin_steps(bin_index):
+    """Centre of a global bin in 2 MHz steps from lane 0's lowest bin; k = 0 also stands 16 MHz up."""
+    lane, k = divmod(bin_index, 16)
+    steps = [16 * lane + k]
+    if k == 0:
+        steps.append(16 * lane + 16)
+    return steps
+
+
+def neighbour(bin_a, bin_b):
+    return any(abs(a - b) <= 1 for a in bin_steps(bin_a) for b in bin_steps(bin_b))
+
+
+def check_plan(case):
+    """Packets that start together must not share or neighbour a bin, or the arbiter merges them."""
+    for a, first in enumerate(case.packets):
+        for b in range(a + 1, len(case.packets)):
+            second = case.packets[b]
+            if abs(first.sync_start() - second.sync_start()) > 16 * FRAME:
+                continue
+            for bin_a in first.bins():
+                for bin_b in second.bins():
+                    if neighbour(bin_a, bin_b):
+                        raise SystemExit(f"{case.name}: packets {a} and {b} meet in bins {bin_a} and {bin_b}")
+
+
+def write_hex(path, values, digits):
+    mask = (1 << (4 * digits)) - 1
+    path.write_text("".join(f"{int(v) & mask:0{digits}x}\n" for v in values))
+
+
+def bins_words(i, q, first, until):
+    """16 alignments, frames first..until-1 of each, 16 words {I, Q} per frame."""
+    words = []
+    for phase in range(PHASES):
+        frames = chan.channelize_array(i[phase:], q[phase:], TAPS)
+        for j in range(first, until):
+            for k in range(16):
+                words.append(((int(frames[j, k, 0]) & 0xFF) << 8) | (int(frames[j, k, 1]) & 0xFF))
+    return words
+
+
+def write_case(case, check=True):
+    check_plan(case)
+    words = None
+    for attempt in range(20):
+        seed = case.seed + 1000 * attempt
+        words = case.lane_signals(seed)
+        problems = verify(case, words) if check else []
+        if not problems:
+            break
+        print(f"{case.name}: seed {seed} rejected ({len(problems)} problems, first: {problems[0]})")
+        for packet in case.packets:
+            packet.bits = None
+    else:
+        raise SystemExit(f"{case.name}: no seed gives clean detections")
+
+    for lane in range(LANES):
+        i, q = words[lane]
+        write_hex(OUT / f"chip_{case.name}_lane{lane}_adc.hex", ((i & 0xFF) << 8) | (q & 0xFF), 4)
+
+    bins_first = 0
+    bins_count = 0
+    if case.bins_lanes:
+        starts = [p.sync_start() for p in case.packets]
+        bins_first = max(0, (min(starts) - 16 * TAPS) // FRAME - 8)
+        bins_count = (case.samples - 16 * TAPS - PHASES) // FRAME - bins_first
+        for lane in case.bins_lanes:
+            i, q = words[lane]
+            write_hex(OUT / f"chip_{case.name}_lane{lane}_bins.hex",
+                      bins_words(i, q, bins_first, bins_first + bins_count), 4)
+
+    info = [case.samples, bins_count, bins_first,
+            sum(1 << lane for lane in case.bins_lanes),
+            PATTERN, SYNC_LENGTH, THRESHOLD, len(case.packets), TAPS]
+    assert len(info) == INFO_HEADER
+    for packet in case.packets:
+        mask = sum(1 << b for b in packet.bins())
+        flags = packet.flags | (FLAG_EDGE if packet.edge else 0)
+        info += [mask & 0xFFFFFFFF, mask >> 32, packet.sync_start(), packet.sync_end(),
+                 packet.start + len(packet.bits) * SPS, flags]
+    # detections the model raises in each lane for each alignment, for the counter check
+    for lane in range(LANES):
+        i, q = words[lane]
+        found = detections(i, q, lane) if case.bins_lanes else {}
+        info += [len(found.get(phase, [])) for phase in range(PHASES)]
+    write_hex(OUT / f"chip_{case.name}_info.hex", info, 8)
+    print(f"{case.name}: {case.samples} samples a lane, {len(case.packets)} packets, "
+          f"{bins_count} bin frames from {bins_first}")
+
+
+def centre(lane, k):
+    return 32.0 * lane + (k - 8) * 2.0
+
+
+def cases():
+    result = []
+
+    # bin centres and bin edges in every lane, with off-centre tones, and a clipped tone in the
+    # payload of lane 2's edge packet whose fundamental drives the replayed bin samples into saturation
+    result.append(Case("chan", 62.0, [
+        Packet(centre(0, 3), 1.0),
+        Packet(centre(0, 11) + 1.0, 1.0),
+        Packet(centre(1, 8), 16.0),
+        Packet(centre(1, 0) + 1.0, 16.0),
+        Packet(centre(2, 13), 16.0),
+        Packet(centre(2, 4) - 1.0, 16.0),
+    ], tones=[Tone(12.3, 15.0, 0), Tone(-6.7, 12.0, 1), Tone(3.4, 12.0, 2),
+              Tone(-9.0, 250.0, 2, 50.0, 53.0)],
+        bins_lanes=(0, 1, 2), seed=11))
+
+    # four packets a round in all lanes, a round every 50 us
+    plan = [(0, 3, 0.0), (1, 10, 0.0), (2, 6, 0.0), (0, 12, 1.0),
+            (0, 9, 0.0), (1, 4, 1.0), (2, 13, 0.0), (1, 14, 0.0),
+            (0, 6, 1.0), (1, 7, 0.0), (2, 2, 0.0), (2, 10, 1.0)]
+    workload = []
+    for round_index in range(6):
+        for n in range(4):
+            lane, k, edge = plan[(4 * round_index + n) % len(plan)]
+            freq = centre(lane, k) + edge
+            # packets on the Nyquist frequency between two lanes
+            if round_index == 1 and n == 2:
+                freq = centre(2, 8)
+            if round_index == 1 and n == 3:
+                freq = 48.0
+            if round_index == 4 and n == 3:
+                freq = 16.0
+            workload.append(Packet(freq, 1.0 + 50.0 * round_index, 30.0))
+    result.append(Case("work", 300.0, workload, seed=21))
+
+    # Nyquist alias, edge channel, bins 8, 6 and 7 of one packet, a second packet 150 us later
+    result.append(Case("merge", 290.0, [
+        Packet(16.0, 1.0),
+        Packet(centre(2, 4) - 1.0, 1.0),
+        Packet(centre(1, 7), 30.0),
+        Packet(centre(0, 5), 100.0),
+        Packet(centre(0, 5), 250.0),
+        Packet(48.0, 36.0),
+    ], seed=31))
+
+    # a packet whose ring index wraps onto a running replay, a grant that comes too late, and
+    # twelve packets at once for eight entries and four slots
+    flood = [Packet(centre(lane, k), 130.0, 30.0, flags=FLAG_ANY)
+             for lane in range(LANES) for k in (2, 6, 10, 14)]
+    result.append(Case("ring", 178.0, [
+        Packet(centre(0, 3), 1.0, payload=0),
+        Packet(centre(0, 3), 33.0),
+        Packet(centre(1, 10), 36.0),
+        Packet(centre(2, 12), 36.0),
+        Packet(centre(1, 2), 41.0, flags=FLAG_DROP),
+    ] + flood, seed=41))
+
+    # a packet every 10 us, each lane in turn
+    bins = [[3, 9, 13], [5, 11, 1], [7, 14, 4]]
+    periodic = []
+    for n in range(9):
+        for lane in range(LANES):
+            k = bins[lane][n % 3]
+            edge = 1.0 if (n + lane) % 4 == 3 else 0.0
+            periodic.append(Packet(centre(lane, k) + edge, 2.0 + 10.0 * lane + 30.0 * n, 30.0))
+    result.append(Case("resets", 300.0, periodic, seed=51))
+    return result
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("names", nargs="*")
+    parser.add_argument("--no-check", action="store_true")
+    args = parser.parse_args()
+    for case in cases():
+        if not args.names or case.name in args.names:
+            write_case(case, check=not args.no_check)
+
+
+if __name__ == "__main__":
+    main()
