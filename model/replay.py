@@ -568,8 +568,16 @@ class Slot:
                 busy = False
         # credit is earned from the first record on, so replays granted together stay as far apart
         # as their first records
+        # while behind, every sixteenth frame of the lane earns one more sample, so a replay runs a
+        # little above twice real time and the port's spare 3% absorbs the record quantization
         if self.busy and tick[self.lane] and not self.first:
-            credit = min(CREDIT_CAP, credit + (2 if age_now >= 2 else 1))
+            if age_now >= 3 and write_index[self.lane] % 16 == 0:
+                earned = 3
+            elif age_now >= 2:
+                earned = 2
+            else:
+                earned = 1
+            credit = min(CREDIT_CAP, credit + earned)
         abort_pending = busy and abort_now
 
         eligible = self.busy and not take and not self.take_q and (abort_now or length_now == RECORD_MAX

@@ -101,7 +101,12 @@ module crx_replay (
 
   // credit is earned from the first record on, so replays granted together stay as far apart as
   // their first records and do not all fall due in the same frame
-  assign credit_earned = (lane_tick && !first) ? (age_now >= 7'd2 ? 8'd2 : 8'd1) : 8'd0;
+  // while behind, every sixteenth frame of the lane earns one more sample, so a replay runs a
+  // little above twice real time and the port's spare 3% absorbs the record quantization
+  logic [7:0] frame_credit;
+
+  assign frame_credit = (age_now >= 7'd3 && lane_index[3:0] == 4'd0) ? 8'd3 : (age_now >= 7'd2 ? 8'd2 : 8'd1);
+  assign credit_earned = (lane_tick && !first) ? frame_credit : 8'd0;
   assign credit_kept = {1'b0, credit} + {1'b0, credit_earned};
   assign credit_taken = {1'b0, credit - 8'(length)} + {1'b0, credit_earned};
   assign credit_kept_capped = credit_kept > 9'(CREDIT_CAP) ? CREDIT_CAP : credit_kept[7:0];
