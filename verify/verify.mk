@@ -93,3 +93,6 @@ xcheck-test:
 
 .PHONY: FORCE_XCHECK
 FORCE_XCHECK:
+
+# flat timing and power over both levels
+include $(VERIFY_DIR)/targets.mk
