@@ -3,7 +3,7 @@ ROOT := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 include $(ROOT)/flow/crx_core/core.mk
 include $(ROOT)/flow/crx_chip/chip.mk
 include $(ROOT)/verify/verify.mk
--include $(ROOT)/model/murphi/model.mk
+include $(ROOT)/model/murphi/model.mk
 
 .PHONY: ci test units model-checks bench docs signoff-rtl signoff-rtl-core early \
   flow-ci place route signoff handoff clean
@@ -32,7 +32,7 @@ bench:
 
 # sign-off of the sources: lock, design description and bench, at both levels
 signoff-rtl:
-	cd $(ROOT) && signoff run signoff/crx_chip.toml --only lock,design,bench
+	cd $(ROOT) && signoff run signoff/crx_chip.toml --only lock,design,bench,mutants -j 4
 signoff-rtl-core:
 	cd $(ROOT) && signoff run signoff/crx_core.toml --only lock,design,bench
 
