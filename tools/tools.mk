@@ -9,3 +9,6 @@ LAYOUT = $(OPENROAD_EXE) -no_splash -exit
 
 # equivalence
 EQUIVALENCE = $(TOOLS_DIR)/eqcheck.sh
+
+# clock tree: the builder would spend skew on timing unless bounded
+export CTS_TREE_LIMITS = -max_skew 0.1
