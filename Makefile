@@ -11,7 +11,7 @@ include $(ROOT)/model/murphi/model.mk
 # the landing test: every step runs, and the last line counts them
 ci test:
 	$(ROOT)/scripts/run_steps.sh model-checks units signoff-rtl signoff-rtl-core core-gpl core-check \
-	  core-check-test core-eqcheck early docs
+	  core-check-test core-equivalence early docs
 
 # reference model checks
 model-checks:

@@ -6,6 +6,29 @@ core_gpl_2,crx_core,global placement,,,,0.0990,,,,2026-12-21 07:17,7712706 (work
 core_place_3,crx_core,placement,0.000,0.000,-0.264,0.0989,,714003,42009,2026-12-21 07:23,7712706 (working tree),RTL of 07:22 in build/core; worst +0.860 ns (ring read data); chains 4 x 1533; utilization 57.2% alone and 51.6% flat with the chip placement
 core_place_4,crx_core,placement,0.000,0.000,-0.264,0.0993,,712618,41947,2026-12-21 07:28,7712706 (working tree),same RTL as core_place_3 with the delay cells no longer barred; worst +0.684 ns (state memory read data); all checks pass
 core_grt_trial_1,crx_core,global route (trial),0.000,0.000,,4354,,,,2026-12-21 07:31,7712706 (working tree),scratch clock tree and global route of core_place_4; setup +0.230 ns after routing; overflow against adjusted capacity in the channel beside rings 2 to 5; all edges have free tracks
-core_grt_trial_2,crx_core,global route (trial),0.000,0.000,,5360,,,,2026-12-21 07:33,7712706 (working tree),same with the core 3.84 um from the die edges (channel 123.52 um); worse, not kept
+core_grt_trial_2,crx_core,global route (trial),0.000,0.000,,5360,,,,2026-12-21 07:33,7712706 (working tree),"same with the core 3.84 um from the die edges (channel 123.52 um); worse, not kept"
 core_place_5,crx_core,placement,0.000,0.000,-0.267,0.0992,,715483,42154,2026-12-21 07:36,8be10dc (working tree),core_rst_n through a synchronizer of its own; worst recovery now +1.52 ns (was +0.17 to +1.1); worst setup +0.914 ns (ring read data); chains 4 x 1534; equivalence and early sign-off pass
 core_route_trial_1,crx_core,detailed route (trial),0.000,0.000,,3967,0,,,2026-12-21 07:39,8be10dc (working tree),scratch clock tree and routing of core_place_5 with the stock stages; setup +0.541 ns at global route; no router violation; not kept
+core_cts_1,crx_core,clock tree,0.000,0.000,0.100,,,,,2026-12-21 07:58,b94e473 (working tree),tree skew bound 0.5 ns: builder skew 499 ps; slow insertion 2.08 ns; memories 0.35 to 0.48 ns before their read registers; enable registers 1.0 to 1.2 ns after their gates; 394 hold buffers
+core_cts_2,crx_core,clock tree,0.000,0.000,0.100,,,,,2026-12-21 08:03,b94e473 (working tree),skew bound 0.2 ns; read registers moved to their memories after placement; enable registers clocked from the gates' trunk nets; 814 hold buffers
+core_grt_1,crx_core,global route,,,,9770,,,,2026-12-21 08:09,b94e473 (working tree),failed (GRT-0116): the read registers' loads stayed where placed for the old positions so 64-bit words crossed the ring rows; runs/core_read_registers.rst
+core_cts_3,crx_core,clock tree,0.000,0.000,0.100,,,,,2026-12-21 08:12,b94e473 (working tree),read registers fixed beside their memories before the last global placement; slow insertion 2.00 ns and skew 0.31 ns (placement estimate); 781 hold buffers
+core_grt_2,crx_core,global route,,,,4208,,,,2026-12-21 08:12,b94e473 (working tree),stock layer adjustments; nearly all overflow vertical in the central channels and edge strips beside the ring rows
+core_grt_3,crx_core,global route,,,,9116,,,,2026-12-21 08:13,b94e473 (working tree),region adjustments in the channels only cut capacity further; not kept
+core_grt_4,crx_core,global route,,,,1631,,,,2026-12-21 08:14,b94e473 (working tree),0.1 on every layer and the stock values in the logic bands only
+core_grt_5,crx_core,global route,,,,196,,,,2026-12-21 08:14,b94e473 (working tree),0.05 everywhere and 0.55 and 0.4 on Metal2 and Metal3 in the bands
+core_grt_6,crx_core,global route,0.000,0.000,0.100,132,,,,2026-12-21 08:15,b94e473 (working tree),bands stop 11 um short of the macro rows; setup +0.834 ns on the global routes
+core_grt_7,crx_core,global route,0.000,0.000,0.101,88,,,,2026-12-21 08:16,b94e473 (working tree),no rows in the central channels of the macro rows; setup +0.844 ns
+core_grt_8,crx_core,global route,0.000,0.000,0.100,49,,,,2026-12-21 08:16,b94e473 (working tree),band adjustments leave out the column above and below the channels; setup +0.853 ns
+core_grt_9,crx_core,global route,0.000,0.000,0.100,40,,,,2026-12-21 08:17,b94e473 (working tree),Metal2 0.45 in the bands; setup +0.986 ns; overflow one track on single gcells under TopMetal1 straps
+core_route_1,crx_core,detailed route,0.000,0.000,0.024,40,0,749059,44693,2026-12-21 08:18,b94e473 (working tree),route of core_grt_9 in 10 s with no violation and no antenna fault; routed setup +0.960 ns; slow insertion 1.74 ns and skew 0.29 ns extracted
+core_route_2,crx_core,detailed route,0.000,0.000,0.006,64,0,755926,45516,2026-12-21 08:20,b94e473 (working tree),sign-off setup +0.672 ns; memory clock pins on the fullest leaf of their read registers; sign-off slack passes; fails fanout 9 on a leaf with a two-port memory and 158 ps clock slew at typical
+core_route_3,crx_core,detailed route,0.000,0.000,0.051,101,0,746932,44385,2026-12-21 08:24,b94e473 (working tree),sign-off setup +0.800 ns; nearest leaf with room; sign-off slack and clocks pass; fails fanout 9 on a trunk net (enable registers) and 375 fF on a ring read register crossing the ring rows
+core_route_4,crx_core,detailed route,0.000,0.000,-0.037,151,0,749153,44712,2026-12-21 08:32,b94e473 (working tree),sign-off setup +0.930 ns; capacitance and slew repaired with 20% margin; sign-off misses hold on 3 memory inputs by up to 37 ps and clock slew (167 ps at typical)
+core_route_5,crx_core,detailed route,0.000,0.000,0.108,182,0,756095,45527,2026-12-21 08:36,b94e473 (working tree),routed setup +0.179 ns; leaves aimed at 0.1 ns slew: tree 33% later; setup +0.062 ns at global route; not kept
+core_route_6,crx_core,detailed route,0.000,0.000,0.032,2,0,750899,45794,2026-12-21 08:41,b94e473 (working tree),sign-off setup +0.717 ns; skew bound 0.1 ns; sign-off slack and electrical pass; fails 181 ps clock slew at an enable register on a trunk net
+core_route_7,crx_core,detailed route,0.000,0.000,0.063,951,0,826965,50724,2026-12-21 09:20,4e657de (working tree),RTL with the new arbiter and replay; read selection of the rings fixed beside them; margins setup 0.3 hold 0.2 cap 50%; 3636 hold buffers; sign-off setup +0.502 ns; slack and clocks pass; fails 311.6 fF at one buffer; clock report misses (slow insertion 2.16 skew 0.55)
+core_route_8,crx_core,detailed route,0.000,0.000,0.122,955,0,834163,51942,2026-12-21 09:30,4e657de (working tree),leaf clusters of 40 um; sign-off slack electrical and clocks pass (setup +0.277 ns); 3810 hold buffers; clock report slow insertion 2.10 and skew 0.367 ns
+core_route_9,crx_core,detailed route,0.000,0.000,0.066,868,0,802794,48294,2026-12-21 09:39,db62f77,hold margin 0.1 ns with 0.1 ns more hold uncertainty at the memory clock pins in the flow only; 1115 hold buffers; sign-off slack passes; fails 343.8 fF at one setup-repair buffer
+core_route_10,crx_core,detailed route,0.000,0.000,0.026,868,0,802850,48309,2026-12-21 09:46,db62f77,slew and capacitance repaired again after the setup repair on the global routes; sign-off slack electrical clocks pass (setup +0.204 hold +0.026 ns); routed netlist NOT equivalent: the memory clock change had moved the tied-off test clock pins onto the tree
+core_route_11,crx_core,detailed route,0.000,0.000,0.025,1434,0,806561,48585,2026-12-21 10:01,db62f77,"final: only memory pins on clock nets join the read leaf; routed netlist equivalent to the RTL; sign-off slack electrical clocks pass (setup +0.526 slow, hold +0.025 fast, clock slew 87 ps); clock report slow insertion 1.90 skew 0.386 (misses 0.35) memory leaf 0.117; overflow 1160 after the main route and 1434 (1295 edges short) after the closing incremental route; 61% utilization; views written"

@@ -3,8 +3,8 @@ design = "designs/crx_core.json"
 
 [files]
 synth = "build/core/synth/crx_core.v"
-def = "build/core/crx_core_final.def"
-gds = "build/core/crx_core.gds"
+def = "build/core/flow/results/ihp-sg13g2/crx_core/base/6_final.def"
+gds = "build/core/flow/results/ihp-sg13g2/crx_core/base/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"

@@ -34,7 +34,7 @@ export REMOVE_ABC_BUFFERS = 1
 
 # scan
 export POST_FLOORPLAN_TCL = $(CRX_FLOW)/scan_replace.tcl
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CRX_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CRX_FLOW)/global_place_skip_io.tcl
 export CRX_SCAN_CHAINS = 4
 export CRX_SCAN_END_AVOID = *rst_sync.* *_sync.meta*
 
@@ -45,6 +45,35 @@ export GPL_ROUTABILITY_DRIVEN = 1
 
 # repair
 export HOLD_SLACK_MARGIN = 0.1
-export SETUP_SLACK_MARGIN = 0.0
+export SETUP_SLACK_MARGIN = 0.3
 export TNS_END_PERCENT = 100
 export POST_RESIZE_TCL = $(CRX_FLOW)/place_repair.tcl
+# sign-off extracts more capacitance than the estimates, so slew and
+# capacitance are repaired with room to spare
+export CAP_MARGIN = 50
+export SLEW_MARGIN = 20
+
+# clock tree
+# Liberty's fanout limit of 8 binds the clock too, so leaves take eight sinks.
+# The tree builder's own limits (skew bound) come from the tools' make include.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 40
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) $(CTS_TREE_LIMITS)
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(CRX_FLOW)/cts_prepare.tcl
+export POST_CTS_TCL = $(CRX_FLOW)/cts_repair.tcl
+export CRX_SDC_FILE = $(CRX_ROOT)/constraints/crx_core.sdc
+
+# global route
+# The core's own layer adjustments replace FASTROUTE_TCL's before the route.
+# Antennas are repaired after the last slew and capacitance repair on the
+# global routes, in the stage's closing script.
+export SKIP_ANTENNA_REPAIR = 1
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 20 -verbose
+export PRE_GLOBAL_ROUTE_TCL = $(CRX_FLOW)/channels.tcl
+export POST_GLOBAL_ROUTE_TCL = $(CRX_FLOW)/global_route_finish.tcl
+
+# detailed route and fill
+# Decap cells break Metal1 spacing beside some cells, so fill is plain filler.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -33,10 +33,10 @@ endef
 
 CORE_SYNTH_INPUTS = $(addprefix $(CORE_ROOT)/,$(CORE_RTL)) $(CORE_SDC) $(TOOLS_DIR)/synth.tcl
 CORE_FLOORPLAN_INPUTS = $(addprefix $(CORE_FLOW)/,config.mk macros.tcl floorplan.tcl rows.tcl pdn.tcl scan_replace.tcl tracks.tcl layers.tcl)
-CORE_GPL_INPUTS = $(addprefix $(CORE_FLOW)/,config.mk macros.tcl pins.tcl scan_stitch.tcl)
+CORE_GPL_INPUTS = $(addprefix $(CORE_FLOW)/,config.mk macros.tcl pins.tcl scan_stitch.tcl read_registers.tcl global_place_skip_io.tcl)
 CORE_PLACE_INPUTS = $(addprefix $(CORE_FLOW)/,config.mk place_repair.tcl)
 
-.PHONY: core-synth core-floorplan core-gpl core-place core-check core-check-placed core-check-test core-report core-image core-eqcheck core-early FORCE
+.PHONY: core-synth core-floorplan core-gpl core-place core-check core-check-placed core-check-test core-report core-image core-equivalence core-early FORCE
 
 $(CORE_STAMPS)/synth.sum: FORCE
 	$(call core_stamp,$(CORE_SYNTH_INPUTS))
@@ -120,9 +120,125 @@ $(CORE_ROOT)/doc/img/crx_core_placed.png: $(CORE_BUILD)/crx_core_placed.def
 	magick $(CORE_BUILD)/img/placed.png -colors 32 PNG8:$@
 
 # the netlist of the CI flow, scan stitched and placed, against the RTL
-core-eqcheck: $(CORE_RESULTS)/3_3_place_gp.odb
+core-equivalence: $(CORE_RESULTS)/3_3_place_gp.odb
 	LIBS="$(CORE_SLOW_LIBS)" THREADS=$(CORE_THREADS) $(EQUIVALENCE) $(CORE_BUILD)/eq $< $(CORE_SYNTH)/stages crx_core $(addprefix $(CORE_SYNTH)/rtl/,$(notdir $(CORE_RTL)))
 
 # constraints held to the specification's limits on the design that CI placed
 core-early: $(CORE_BUILD)/crx_core_gpl.def
 	cd $(CORE_ROOT) && signoff run signoff/crx_core.toml --early $<
+
+# clock tree and its timing repair
+CORE_CTS_INPUTS = $(addprefix $(CORE_FLOW)/,config.mk read_registers.tcl cts_prepare.tcl cts_repair.tcl) $(CORE_SDC) $(TOOLS_DIR)/tools.mk
+
+.PHONY: core-cts
+$(CORE_STAMPS)/cts.sum: FORCE
+	$(call core_stamp,$(CORE_CTS_INPUTS))
+
+core-cts: $(CORE_RESULTS)/4_cts.odb
+$(CORE_RESULTS)/4_cts.odb: $(CORE_BUILD)/crx_core_placed.def $(CORE_STAMPS)/cts.sum
+	$(CORE_STAGE) do-4_1_cts do-4_cts
+
+# insertion and skew of core_clk over registers and memory clock pins, at the
+# slow and fast corners, on the routed database; fails on a missed target or a
+# figure it cannot take. The block takes half of the flat skew limit (0.7 ns)
+# and 2 of the 3.5 ns of insertion; the chip keeps the rest.
+CORE_CLOCK_INSERTION_MAX ?= 2.0
+CORE_CLOCK_SKEW_MAX ?= 0.35
+CORE_CLOCK_MACRO_LEAF_MAX ?= 0.15
+CORE_CLOCK_GATE_TRUNK_MAX ?= 0.1
+CORE_CLOCK_DB ?= $(CORE_RESULTS)/6_final.odb
+CORE_CLOCK_PARASITICS ?= extracted
+CORE_CLOCK_OUT ?= $(CORE_BUILD)/clocks
+CORE_CLOCK_INPUT = $(if $(filter $(CORE_RESULTS)/6_final.odb,$(CORE_CLOCK_DB)),$(CORE_RESULTS)/6_final.gds,$(CORE_CLOCK_DB))
+.PHONY: core-clocks core-clocks-test
+core-clocks: $(CORE_CLOCK_INPUT)
+	@mkdir -p $(CORE_CLOCK_OUT)
+	@status=0; for corner in slow fast; do \
+	  case $$corner in slow) libs="$(CORE_SLOW_LIBS)" ;; fast) libs="$(CORE_FAST_LIBS)" ;; esac; \
+	  CLOCK_LIBS="$$libs" CLOCK_CORNER=$$corner DATABASE=$(CORE_CLOCK_DB) SDC=$(CORE_SDC) \
+	  PLATFORM_DIR=$(CORE_PLATFORM) PARASITICS=$(CORE_CLOCK_PARASITICS) CLOCK_SPEF=$(CORE_CLOCK_OUT)/$$corner.spef \
+	  CLOCK_INSERTION_MAX=$(CORE_CLOCK_INSERTION_MAX) CLOCK_SKEW_MAX=$(CORE_CLOCK_SKEW_MAX) \
+	  CLOCK_MACRO_LEAF_MAX=$(CORE_CLOCK_MACRO_LEAF_MAX) CLOCK_GATE_TRUNK_MAX=$(CORE_CLOCK_GATE_TRUNK_MAX) \
+	  $(LAYOUT) $(CORE_FLOW)/clock_report.tcl > $(CORE_CLOCK_OUT)/$$corner.txt 2>&1 || status=1; \
+	  grep "^FIGURE\|^FAIL\|^clock_report" $(CORE_CLOCK_OUT)/$$corner.txt || status=1; \
+	done; exit $$status
+
+# the report must fail on a skew target below the measured skew
+core-clocks-test: $(CORE_CLOCK_INPUT)
+	if $(MAKE) --no-print-directory -f $(CORE_FLOW)/core.mk core-clocks CORE_CLOCK_SKEW_MAX=0.01 \
+	  CORE_CLOCK_OUT=$(CORE_BUILD)/clocks_test > $(CORE_BUILD)/clocks_test.log 2>&1; then \
+	  echo "clock report passed a skew target of 0.01 ns"; exit 1; fi
+	grep -q "FAIL slow skew" $(CORE_BUILD)/clocks_test.log
+	@echo "clock report: rejects a skew target below the measured skew"
+
+# global route with timing repair on its parasitics, then antenna repair
+CORE_GRT_INPUTS = $(addprefix $(CORE_FLOW)/,config.mk layers.tcl tracks.tcl channels.tcl global_route_finish.tcl)
+CORE_ROUTE_INPUTS = $(CORE_FLOW)/config.mk
+
+.PHONY: core-grt core-route core-gds core-views core-routed-image core-report-routed
+$(CORE_STAMPS)/grt.sum: FORCE
+	$(call core_stamp,$(CORE_GRT_INPUTS))
+$(CORE_STAMPS)/route.sum: FORCE
+	$(call core_stamp,$(CORE_ROUTE_INPUTS))
+
+core-grt: $(CORE_RESULTS)/5_1_grt.odb
+$(CORE_RESULTS)/5_1_grt.odb: $(CORE_RESULTS)/4_cts.odb $(CORE_STAMPS)/grt.sum
+	$(CORE_STAGE) do-5_1_grt
+
+# detailed route, antenna repair after it, and filler cells
+core-route: $(CORE_RESULTS)/5_route.odb
+$(CORE_RESULTS)/5_route.odb: $(CORE_RESULTS)/5_1_grt.odb $(CORE_STAMPS)/route.sum
+	$(CORE_STAGE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# final database, its DEF, netlist and parasitics, then the GDS merged with
+# the cells' and memories' own layouts
+core-gds: $(CORE_RESULTS)/6_final.gds
+$(CORE_RESULTS)/6_final.gds: $(CORE_RESULTS)/5_route.odb
+	$(CORE_STAGE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(CORE_STAGE) do-gds
+
+# the routed database's abstract and one timing view per corner, each corner
+# in a session of its own; the constraints lose their driving cells first
+CORE_VIEWS = $(CORE_BUILD)/views
+core-views: $(CORE_VIEWS)/crx_core.lef
+$(CORE_VIEWS)/crx_core.lef: $(CORE_RESULTS)/6_final.gds $(CORE_SDC) $(CORE_FLOW)/views.tcl
+	@mkdir -p $(CORE_VIEWS)
+	grep -v set_driving_cell $(CORE_SDC) > $(CORE_VIEWS)/crx_core_views.sdc
+	for corner in slow typ fast; do \
+	  case $$corner in \
+	    slow) cells=slow_1p08V_125C; srams=slow_1p08V_125C ;; \
+	    typ) cells=typ_1p20V_25C; srams=typ_1p20V_25C ;; \
+	    fast) cells=fast_1p32V_m40C; srams=fast_1p32V_m55C ;; \
+	  esac; \
+	  libs="$(CORE_PLATFORM)/lib/sg13g2_stdcell_$$cells.lib"; \
+	  for macro in $(CORE_MACROS); do libs="$$libs $(CORE_SRAM)/lib/$${macro}_$$srams.lib"; done; \
+	  lef=; if [ $$corner = slow ]; then lef="VIEW_LEF=$(CORE_VIEWS)/crx_core.lef.new"; fi; \
+	  env VIEW_LIBS="$$libs" DATABASE=$(CORE_RESULTS)/6_final.odb VIEW_SDC=$(CORE_VIEWS)/crx_core_views.sdc \
+	    PLATFORM_DIR=$(CORE_PLATFORM) VIEW_CORNER=$$corner VIEW_LIB=$(CORE_VIEWS)/crx_core_$$corner.lib VIEW_SPEF=$(CORE_VIEWS)/$$corner.spef $$lef \
+	    $(LAYOUT) $(CORE_FLOW)/views.tcl > $(CORE_VIEWS)/$$corner.log 2>&1 \
+	    || { tail -20 $(CORE_VIEWS)/$$corner.log; exit 1; }; \
+	done
+	rm -f $(CORE_VIEWS)/*.spef
+	mv $(CORE_VIEWS)/crx_core.lef.new $@
+
+# picture of the routed block, wiring on Metal2 to Metal5
+core-routed-image: $(CORE_ROOT)/doc/img/crx_core_routed.png
+$(CORE_ROOT)/doc/img/crx_core_routed.png: $(CORE_RESULTS)/6_final.gds
+	@mkdir -p $(@D) $(CORE_BUILD)/img
+	IMAGE_LEFS="$(CORE_LEFS)" IMAGE_DEF=$(CORE_RESULTS)/6_final.def IMAGE_FILE=$(CORE_BUILD)/img/routed.png IMAGE_WIDTH=800 \
+	  IMAGE_HIDDEN="Metal1 TopMetal1 TopMetal2 Via1 TopVia1 TopVia2" \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(CORE_FLOW)/image.tcl > $(CORE_BUILD)/img/routed.log 2>&1
+	magick $(CORE_BUILD)/img/routed.png -colors 64 PNG8:$@
+
+# routed timing at the slow corner (setup) and the fast one (hold) on the
+# extracted parasitics, worst path of each unit
+core-report-routed: $(CORE_RESULTS)/6_final.gds
+	$(CORE_TIMING) DATABASE=$(CORE_RESULTS)/6_final.odb SDC=$(CORE_RESULTS)/6_final.sdc SPEF=$(CORE_RESULTS)/6_final.spef \
+	  $(LAYOUT) $(CORE_FLOW)/report.tcl > $(CORE_BUILD)/report_routed.txt 2>&1
+	grep "^FIGURES\|^UNIT" $(CORE_BUILD)/report_routed.txt
+
+# the routed netlist, with the tree, repair buffers and the clock changes of
+# the tree step, against the RTL
+.PHONY: core-equivalence-routed
+core-equivalence-routed: $(CORE_RESULTS)/6_final.gds
+	LIBS="$(CORE_SLOW_LIBS)" THREADS=$(CORE_THREADS) $(EQUIVALENCE) $(CORE_BUILD)/eq_routed $(CORE_RESULTS)/6_final.odb $(CORE_SYNTH)/stages crx_core $(addprefix $(CORE_SYNTH)/rtl/,$(notdir $(CORE_RTL)))

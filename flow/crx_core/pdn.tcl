@@ -1,3 +1,27 @@
+# no rows in the central channels of the macro rows: their rails and via
+# stacks would take the vertical tracks that the wiring across the rows needs
+set block [ord::get_db_block]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[$inst isBlock]} { lappend macro_boxes [$inst getBBox] }
+}
+set removed 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set west 0
+  set east 0
+  foreach macro $macro_boxes {
+    if {[$macro yMax] <= [$box yMin] || [$macro yMin] >= [$box yMax]} continue
+    if {[$macro xMax] <= [$box xMin]} { set west 1 }
+    if {[$macro xMin] >= [$box xMax]} { set east 1 }
+  }
+  if {$west && $east} {
+    odb::dbRow_destroy $row
+    incr removed
+  }
+}
+utl::info FLW 961 "$removed rows removed from the central channels"
+
 # supplies of cells and memories
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VDD -pin_pattern {^VDD!$}

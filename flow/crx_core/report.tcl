@@ -4,7 +4,11 @@ foreach lib $::env(FAST_LIBS) { read_liberty -corner fast $lib }
 read_db $::env(DATABASE)
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 set setup [worst_slack -max -corner slow]
 set hold [worst_slack -min -corner fast]

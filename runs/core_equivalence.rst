@@ -25,7 +25,7 @@ Fix
 ---
 
 The synthesis step copies the RTL into its build folder and the check reads that copy. The reset
-is named, and the control rule is off, with the reason in tools/eqcheck.sh: crx_core has one clock,
+is named, and the control rule is off, with the reason written in the equivalence job under tools/: crx_core has one clock,
 and the timing sign-off holds its resets by recovery and removal.
 
 ================================ ================================ ===================
