@@ -32,6 +32,7 @@ module crx_tb;
   localparam int FLAG_EDGE = 1;
   localparam int FLAG_DROP = 2;
   localparam int FLAG_ANY = 8;
+  localparam int FLAG_CENTRE = 16;
 
   // pins
   logic       core_clk;
@@ -915,6 +916,11 @@ module crx_tb;
         if (edge_mark != ((pkt_flags[s_packet[slot]] & FLAG_EDGE) != 0)) begin
           fail($sformatf("replay of packet %0d in bin %0d has edge flag %0d", s_packet[slot], bin, edge_mark));
         end
+        // the model's best detection of this packet lies in its centre bin, which the entry must keep
+        if ((pkt_flags[s_packet[slot]] & FLAG_CENTRE) != 0 && bin != pkt_flags[s_packet[slot]][13:8]) begin
+          fail($sformatf("replay of packet %0d in bin %0d, its best detection is in bin %0d", s_packet[slot], bin,
+                         pkt_flags[s_packet[slot]][13:8]));
+        end
         // sync start against the packet, in ADC samples
         offset = index - 8 * age - 16 * case_taps - pkt_sync_start[s_packet[slot]];
         if (offset < start_offset_min) start_offset_min = offset;
@@ -1481,6 +1487,22 @@ module crx_tb;
     if (host_edges < 38 || host_edges > 42) begin
       fail($sformatf("host_clk_out rose %0d times in 40 core_clk cycles of test_mode", host_edges));
     end
+
+    // a reset in test_mode clears the data pairs, and only host_clk can bring the idle word back
+    rst_n = 1'b0;
+    #(4.0 * period_ns);
+    if (host_d !== 8'h00) begin
+      fail($sformatf("host_d %h during rst_n in test_mode", host_d));
+    end
+    rst_n = 1'b1;
+    #(40.0 * period_ns);
+    for (int n = 0; n < 20; n++) begin
+      @(posedge core_clk);
+      if (host_d !== 8'hFF) begin
+        fail($sformatf("host_d %h after rst_n in test_mode, expected the idle word", host_d));
+        break;
+      end
+    end
     test_mode = 1'b0;
     chip_reset();
     rx_flush = 1'b0;
@@ -1606,6 +1628,18 @@ module crx_tb;
     #(3000.0);
     check_slots_idle();
     check_outcomes(1'b0);
+
+    // seven packets hold seven entries open together, and each opens exactly one
+    abort_lanes = 3'b000;
+    bring_up("burst", 8);
+    play_all();
+    wait_quiet(100000.0);
+    check_outcomes(1'b1);
+    check_slots_idle();
+    check_counters();
+    reg_expect(REG_DETECT_COUNT, 16'(packets), 16'hFFFF, "with one entry for each packet of the burst");
+    reg_expect(REG_DROP_FULL_COUNT, 16'd0, 16'hFFFF, "after the burst");
+    reg_expect(REG_DROP_OLD_COUNT, 16'd0, 16'hFFFF, "after the burst");
   endtask
 
   // ring limits

@@ -32,6 +32,7 @@ INFO_PACKET = 6
 FLAG_EDGE = 1
 FLAG_DROP = 2
 FLAG_ANY = 8
+FLAG_CENTRE = 16
 
 
 def pattern_bits(pattern, length):
@@ -188,6 +189,49 @@ def verify(case, words):
     return problems
 
 
+def centre_winners(case, words):
+    """Packets whose best detection (score, then magnitude) lies in their centre bin in every alignment.
+
+    The arbiter keeps the best detection, so these must be replayed in their centre bin. A tie with
+    another bin disqualifies a packet, because the outcome would then rest on the arrival order.
+    """
+    found = {}
+    for number, packet in enumerate(case.packets):
+        lanes = packet.lane_offsets()
+        if packet.edge or packet.flags & FLAG_ANY or len(lanes) != 1:
+            continue
+        if lanes[0][1] % 2.0 != 0.0 or abs(lanes[0][1]) >= 14.0:
+            continue
+        lane, offset = lanes[0]
+        found[number] = (lane, 16 * lane + int(offset / 2.0) + 8)
+    result = {}
+    per_lane = {}
+    for number, (lane, centre_bin) in found.items():
+        if lane not in per_lane:
+            i, q = words[lane]
+            per_lane[lane] = detections(i, q, lane)
+        packet = case.packets[number]
+        winner = True
+        for phase, hits in per_lane[lane].items():
+            own = []
+            for frame, hit in hits:
+                sample = phase + FRAME * frame + 16 * TAPS - 1
+                early = packet.sync_end() - 3 * SPS
+                late = packet.sync_end() + 4 * SPS + 16 * TAPS
+                if hit.bin in packet.bins() and early <= sample <= late:
+                    own.append(hit)
+            if not own:
+                winner = False
+                break
+            top = max((hit.score, hit.mag) for hit in own)
+            if any((hit.score, hit.mag) == top and hit.bin != centre_bin for hit in own):
+                winner = False
+                break
+        if winner:
+            result[number] = centre_bin
+    return result
+
+
 def bin_steps(bin_index):
     """Centre of a global bin in 2 MHz steps from lane 0's lowest bin; k = 0 also stands 16 MHz up."""
     lane, k = divmod(bin_index, 16)
@@ -260,13 +304,16 @@ def write_case(case, check=True):
             write_hex(OUT / f"chip_{case.name}_lane{lane}_bins.hex",
                       bins_words(i, q, bins_first, bins_first + bins_count), 4)
 
+    winners = centre_winners(case, words) if check else {}
     info = [case.samples, bins_count, bins_first,
             sum(1 << lane for lane in case.bins_lanes),
             PATTERN, SYNC_LENGTH, THRESHOLD, len(case.packets), TAPS]
     assert len(info) == INFO_HEADER
-    for packet in case.packets:
+    for number, packet in enumerate(case.packets):
         mask = sum(1 << b for b in packet.bins())
         flags = packet.flags | (FLAG_EDGE if packet.edge else 0)
+        if number in winners:
+            flags |= FLAG_CENTRE | (winners[number] << 8)
         info += [mask & 0xFFFFFFFF, mask >> 32, packet.sync_start(), packet.sync_end(),
                  packet.start + len(packet.bits) * SPS, flags]
     # detections the model raises in each lane for each alignment, for the counter check
@@ -275,8 +322,8 @@ def write_case(case, check=True):
         found = detections(i, q, lane) if case.bins_lanes else {}
         info += [len(found.get(phase, [])) for phase in range(PHASES)]
     write_hex(OUT / f"chip_{case.name}_info.hex", info, 8)
-    print(f"{case.name}: {case.samples} samples a lane, {len(case.packets)} packets, "
-          f"{bins_count} bin frames from {bins_first}")
+    print(f"{case.name}: {case.samples} samples a lane, {len(case.packets)} packets "
+          f"({len(winners)} replayed in their centre bin), {bins_count} bin frames from {bins_first}")
 
 
 def centre(lane, k):
@@ -295,6 +342,7 @@ def cases():
         Packet(centre(1, 0) + 1.0, 16.0),
         Packet(centre(2, 13), 16.0),
         Packet(centre(2, 4) - 1.0, 16.0),
+        Packet(centre(2, 1), 1.0),
     ], tones=[Tone(12.3, 15.0, 0), Tone(-6.7, 12.0, 1), Tone(3.4, 12.0, 2),
               Tone(-9.0, 250.0, 2, 50.0, 53.0)],
         bins_lanes=(0, 1, 2), seed=11))
@@ -337,8 +385,13 @@ def cases():
         Packet(centre(0, 3), 33.0),
         Packet(centre(1, 10), 36.0),
         Packet(centre(2, 12), 36.0),
-        Packet(centre(1, 2), 41.0, flags=FLAG_DROP),
+        Packet(centre(1, 2) + 1.0, 41.0, flags=FLAG_DROP),
     ] + flood, seed=41))
+
+    # seven entries open together: two packets a lane whose detections take separate beats, so
+    # that the queue never overflows, and a seventh a microsecond later
+    burst = [Packet(centre(lane, k), 1.0) for lane in range(LANES) for k in (2, 14)]
+    result.append(Case("burst", 48.0, burst + [Packet(centre(1, 8), 2.0)], seed=61))
 
     # a packet every 10 us, each lane in turn
     bins = [[3, 9, 13], [5, 11, 1], [7, 14, 4]]
