@@ -19,3 +19,5 @@ chip_cts_9,crx_chip,clock tree,0.000,0.000,0.110,,,94752,host trees balanced on 
 chip_grt_2,crx_chip,global route,0.000,0.000,0.109,0,,95436,hold repair padded ADC pins unevenly; lane 2 data spread 0.894 slow
 chip_grt_3,crx_chip,global route,0.000,0.000,0.111,0,,95864,same dlygate4sd3 on every ADC data pin; all figures met; 514.9 mm of global route
 chip_route_1,crx_chip,detailed route,0.000,0.000,0.027,0,0,96865,ports on the bond pads alone; routed and extracted; 28 antenna nets repaired; all figures met; shift hold 0.039; kit DRC fails only its 13 density rules (no fill; crx_core layout empty)
+chip_route_2,crx_chip,detailed route,0.000,0.000,0.108,0,0,94666,crx_core's routed views (block tree 0.42 to 1.73 ns at slow); block pin early at 1.24 ns; figures with read-back parasitics; flat hold met in both modes; host spread 0.999 slow
+chip_route_3,crx_chip,detailed route,0.000,0.000,0.108,0,0,94684,host clock balanced with one delay cell; host spread 0.760 slow 0.496 fast; flat insertion 3.109 ns slow; flat skew 1.377 slow from five root-gate enable registers in crx_core

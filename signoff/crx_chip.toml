@@ -9,7 +9,7 @@ gds = "build/chip_flow/crx_chip.gds"
 [[macro]]
 name = "crx_core"
 lef = "build/chip_flow/core_views/crx_core.lef"
-gds = "build/core/crx_core.gds"
+gds = "build/core/flow/results/ihp-sg13g2/crx_core/base/6_final.gds"
 lib = { slow = "build/chip_flow/core_views/crx_core_slow.lib", typical = "build/chip_flow/core_views/crx_core_typ.lib", fast = "build/chip_flow/core_views/crx_core_fast.lib" }
 
 [[allow]]

@@ -24,9 +24,14 @@ CHIP_STAGE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CHIP_FLOW)/config.mk WORK_HOME=$(CHIP_WORK) CRX_VIEWS=$(CHIP_VIEWS) \
   NUM_CORES=$(CHIP_THREADS) SKIP_REPORT_METRICS=1
 
-# the placed crx_core that the views are taken from; with core.mk included
-# first, its placement is built on demand
-CHIP_CORE_DB ?= $(CHIP_ROOT)/build/core/flow/results/ihp-sg13g2/crx_core/base/3_place.odb
+# crx_core's views come from its routed database, as the core flow writes
+# them, so that the chip tree meets the block's own clock latency. A copy is
+# taken, because the core flow rewrites its views while the chip is built.
+# With CHIP_CORE_DB (a placed database, as in CI) they are written here
+# instead, with ideal clocks inside the block.
+CHIP_CORE_VIEWS ?= $(CHIP_ROOT)/build/core/views
+CHIP_CORE_FINAL = $(CHIP_ROOT)/build/core/flow/results/ihp-sg13g2/crx_core/base/6_final.odb
+CHIP_CORE_VIEW_FILES = $(addprefix $(CHIP_CORE_VIEWS)/,crx_core.lef crx_core_slow.lib crx_core_typ.lib crx_core_fast.lib)
 CHIP_CORE_PLACED = $(if $(CORE_BUILD),$(CORE_BUILD)/crx_core_placed.def)
 
 # a stage reruns when the content of its inputs changes, not their dates
@@ -36,7 +41,11 @@ define chip_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+ifdef CHIP_CORE_DB
 CHIP_VIEW_INPUTS = $(CHIP_CORE_DB) $(CHIP_ROOT)/constraints/crx_core.sdc $(CHIP_FLOW)/core_views.tcl
+else
+CHIP_VIEW_INPUTS = $(CHIP_CORE_VIEW_FILES)
+endif
 CHIP_SYNTH_INPUTS = $(addprefix $(CHIP_ROOT)/,$(CHIP_RTL)) $(CHIP_SDC) $(CHIP_TOOLS_DIR)/synth_chip.tcl
 CHIP_FLOORPLAN_INPUTS = $(addprefix $(CHIP_FLOW)/,config.mk pads.tcl scan_replace.tcl floorplan.tcl capture.tcl pdn.tcl) \
   $(addprefix $(CHIP_ROOT)/flow/crx_core/,tracks.tcl layers.tcl rows.tcl)
@@ -48,7 +57,8 @@ CHIP_ROUTE_INPUTS = $(CHIP_FLOW)/route.mk
 CHIP_FINISH_INPUTS = $(addprefix $(CHIP_FLOW)/,finish.mk final.tcl extract.tcl) $(CHIP_TOOLS_DIR)/chip_layout.mk
 
 .PHONY: chip-views chip-synth chip-floorplan chip-place chip-report chip-image chip-early FORCE \
-  chip-cts chip-grt chip-route chip-final chip-gds chip-clocks chip-routed-image chip-stage-figures
+  chip-cts chip-grt chip-route chip-final chip-gds chip-clocks chip-routed-image chip-stage-figures \
+  chip-figures-test chip-fill chip-density
 
 $(CHIP_STAMPS)/views.sum: FORCE
 	$(call chip_stamp,$(CHIP_VIEW_INPUTS))
@@ -67,9 +77,18 @@ $(CHIP_STAMPS)/route.sum: FORCE
 $(CHIP_STAMPS)/finish.sum: FORCE
 	$(call chip_stamp,$(CHIP_FINISH_INPUTS))
 
+chip-views: $(CHIP_VIEWS)/crx_core.lef
+ifndef CHIP_CORE_DB
+$(CHIP_VIEWS)/crx_core.lef: $(CHIP_STAMPS)/views.sum $(if $(CORE_VIEWS),$(CORE_VIEWS)/crx_core.lef)
+	@mkdir -p $(CHIP_VIEWS)
+	@for file in $(CHIP_CORE_VIEW_FILES); do test -s $$file || { echo "chip-views: no $$file (make core-views)"; exit 1; }; done
+	cp $(CHIP_CORE_VIEW_FILES) $(CHIP_VIEWS)/
+	@grep -q max_clock_tree_path $(CHIP_VIEWS)/crx_core_slow.lib \
+	  || { echo "chip-views: the slow view carries no clock latency of the block"; exit 1; }
+	@ls -l --time-style=+%Y-%m-%d.%H:%M $(CHIP_CORE_VIEW_FILES) | awk '{print "VIEW", $$6, $$7}' | tee $(CHIP_VIEWS)/source.txt
+else
 # crx_core's abstract and one timing view per corner, each corner in a
 # session of its own; the constraints lose their driving cells first
-chip-views: $(CHIP_VIEWS)/crx_core.lef
 $(CHIP_VIEWS)/crx_core.lef: $(CHIP_STAMPS)/views.sum $(CHIP_CORE_PLACED)
 	@mkdir -p $(CHIP_VIEWS)
 	grep -v set_driving_cell $(CHIP_ROOT)/constraints/crx_core.sdc > $(CHIP_VIEWS)/crx_core_views.sdc
@@ -87,6 +106,7 @@ $(CHIP_VIEWS)/crx_core.lef: $(CHIP_STAMPS)/views.sum $(CHIP_CORE_PLACED)
 	    $(LAYOUT) $(CHIP_FLOW)/core_views.tcl > $(CHIP_VIEWS)/$$corner.log 2>&1 \
 	    || { tail -20 $(CHIP_VIEWS)/$$corner.log; exit 1; }; \
 	done
+endif
 
 # synthesis against the slow view, then the database that the layout starts from
 chip-synth: $(CHIP_RESULTS)/1_synth.odb
@@ -120,7 +140,7 @@ CHIP_TIMING = PLATFORM_DIR=$(CHIP_PLATFORM) \
   SLOW_LIBS="$(CHIP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(CHIP_IO)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib $(CHIP_VIEWS)/crx_core_slow.lib" \
   FAST_LIBS="$(CHIP_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(CHIP_IO)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib $(CHIP_VIEWS)/crx_core_fast.lib"
 chip-report: $(CHIP_BUILD)/crx_chip_placed.def
-	CORE_DB=$(CHIP_CORE_DB) $(LAYOUT) $(CHIP_FLOW)/core_figures.tcl > $(CHIP_BUILD)/core_figures.txt 2>&1
+	CORE_DB=$(or $(CHIP_CORE_DB),$(CHIP_CORE_FINAL)) $(LAYOUT) $(CHIP_FLOW)/core_figures.tcl > $(CHIP_BUILD)/core_figures.txt 2>&1
 	$(CHIP_TIMING) DATABASE=$(CHIP_RESULTS)/3_place.odb SDC=$(CHIP_SDC) \
 	  CORE_FIGURES="$$(sed -n 's/^CORE_FIGURES //p' $(CHIP_BUILD)/core_figures.txt)" \
 	  $(LAYOUT) $(CHIP_FLOW)/report.tcl > $(CHIP_BUILD)/report_place.txt 2>&1
@@ -187,19 +207,41 @@ $(CHIP_BUILD)/sealring.gds: $(CHIP_FLOW)/config.mk
 	$(CHIP_KLAYOUT) -r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py \
 	  -rd width=2500 -rd height=2500 -rd output=$@ > $(CHIP_BUILD)/sealring.log 2>&1 || { tail $(CHIP_BUILD)/sealring.log; exit 1; }
 
-# The layout merged with the cells' own and the seal ring. crx_core's layout
-# comes from its own flow and stays empty here while the chip is built on its
-# placed views; the platform sets the list of empty cells, so it is given on
-# the command line.
+# The layout merged with the cells' own, crx_core's routed layout and the
+# seal ring. The block's layout must be the one its views were written from.
+CHIP_CORE_GDS ?= $(CHIP_ROOT)/build/core/flow/results/ihp-sg13g2/crx_core/base/6_final.gds
 chip-gds: $(CHIP_BUILD)/crx_chip.gds
-$(CHIP_BUILD)/crx_chip.gds: $(CHIP_BUILD)/crx_chip_final.def $(CHIP_BUILD)/sealring.gds
-	$(CHIP_STAGE) GDS_ALLOW_EMPTY=crx_core do-gds > $(CHIP_LOGS)/6_gds.log 2>&1 || { tail -20 $(CHIP_LOGS)/6_gds.log; exit 1; }
+$(CHIP_BUILD)/crx_chip.gds: $(CHIP_BUILD)/crx_chip_final.def $(CHIP_BUILD)/sealring.gds $(CHIP_CORE_GDS)
+	@test $(CHIP_CORE_GDS) -ot $(CHIP_VIEWS)/crx_core.lef || { echo "chip-gds: $(CHIP_CORE_GDS) is newer than the views the chip was built on"; exit 1; }
+	$(CHIP_STAGE) CRX_CORE_GDS=$(CHIP_CORE_GDS) do-gds > $(CHIP_LOGS)/6_gds.log 2>&1 || { tail -20 $(CHIP_LOGS)/6_gds.log; exit 1; }
 	cp $(CHIP_RESULTS)/6_final.gds $@
+
+# Metal fill by the kit's own generator, Metal1 to TopMetal2, about six
+# minutes with crx_core merged. Its Activ and GatPoly step is left out, so
+# the density of those layers rests on the cells' own.
+chip-fill: $(CHIP_BUILD)/crx_chip_filled.gds
+$(CHIP_BUILD)/crx_chip_filled.gds: $(CHIP_BUILD)/crx_chip.gds
+	@mkdir -p $(CHIP_BUILD)/fill
+	cd $(CHIP_BUILD)/fill && $(CHIP_KLAYOUT) -r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/filler.py \
+	  -rd output_file=$(CHIP_BUILD)/fill/crx_chip_filled.gds -rd no_activ $< > $(CHIP_BUILD)/fill/filler.log 2>&1 \
+	  || { tail $(CHIP_BUILD)/fill/filler.log; exit 1; }
+	mv $(CHIP_BUILD)/fill/crx_chip_filled.gds $@
+
+# the kit's density rules alone, on the filled layout
+chip-density: $(CHIP_BUILD)/crx_chip_filled.gds
+	rm -rf $(CHIP_BUILD)/density
+	python3 $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=$< --topcell=crx_chip --density_only \
+	  --density_thr=$(CHIP_THREADS) --run_dir=$(CHIP_BUILD)/density > $(CHIP_BUILD)/density.log 2>&1 || { tail $(CHIP_BUILD)/density.log; exit 1; }
+	@grep -i "total\|violation\|error" $(CHIP_BUILD)/density.log | tail -5
 
 # clock and port figures at each corner, one session a corner; a figure that
 # misses its target or cannot be measured fails the target
+# Parasitics: extracted (written and read back, every driver annotated),
+# spef (CHIP_FIGURES_SPEF, held to the same), global_route or placement.
 CHIP_FIGURES_DB ?= $(CHIP_RESULTS)/6_final.odb
 CHIP_FIGURES_PARASITICS ?= extracted
+CHIP_FIGURES_SPEF ?=
+chip_figures_spef = $(if $(filter spef,$(CHIP_FIGURES_PARASITICS)),$(CHIP_FIGURES_SPEF),$(CHIP_BUILD)/figures/$(1).spef)
 chip-clocks:
 	@status=0; for corner in slow fast; do \
 	  case $$corner in \
@@ -207,17 +249,37 @@ chip-clocks:
 	    fast) libs="$(CHIP_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(CHIP_IO)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib $(CHIP_VIEWS)/crx_core_fast.lib" ;; \
 	  esac; \
 	  env FIGURE_LIBS="$$libs" DATABASE=$(CHIP_FIGURES_DB) SDC=$(CHIP_SDC) CORNER=$$corner FIGURE_LIMITS="$(FIGURE_LIMITS)" \
-	    PARASITICS=$(CHIP_FIGURES_PARASITICS) PLATFORM_DIR=$(CHIP_PLATFORM) EXTRACT_ARGS="$(CHIP_EXTRACT_ARGS)" \
+	    PARASITICS=$(CHIP_FIGURES_PARASITICS) SPEF=$(call chip_figures_spef,clocks_$$corner) \
+	    PLATFORM_DIR=$(CHIP_PLATFORM) EXTRACT_ARGS="$(CHIP_EXTRACT_ARGS)" \
 	    $(LAYOUT) $(CHIP_FLOW)/clock_figures.tcl > $(CHIP_BUILD)/clocks_$$corner.txt 2>&1 || status=1; \
-	  grep "^FIGURE" $(CHIP_BUILD)/clocks_$$corner.txt || tail -5 $(CHIP_BUILD)/clocks_$$corner.txt; \
+	  grep "^PARASITICS\|^FIGURE\|^FAIL" $(CHIP_BUILD)/clocks_$$corner.txt || tail -5 $(CHIP_BUILD)/clocks_$$corner.txt; \
 	done; exit $$status
 
 # worst slack of both modes at both corners, and the chip's cell area
 chip-stage-figures:
 	@for mode in func shift; do \
 	  sdc=$(CHIP_SDC); if [ $$mode = shift ]; then sdc=$(CHIP_ROOT)/constraints/crx_chip_shift.sdc; fi; \
-	  $(CHIP_TIMING) DATABASE=$(CHIP_FIGURES_DB) SDC=$$sdc MODE=$$mode PARASITICS=$(CHIP_FIGURES_PARASITICS) EXTRACT_ARGS="$(CHIP_EXTRACT_ARGS)" \
+	  $(CHIP_TIMING) DATABASE=$(CHIP_FIGURES_DB) SDC=$$sdc MODE=$$mode PARASITICS=$(CHIP_FIGURES_PARASITICS) \
+	    SPEF=$(call chip_figures_spef,stage_$$mode) EXTRACT_ARGS="$(CHIP_EXTRACT_ARGS)" \
 	    $(LAYOUT) $(CHIP_FLOW)/stage_figures.tcl > $(CHIP_BUILD)/stage_$$mode.txt 2>&1 \
 	    || { tail -5 $(CHIP_BUILD)/stage_$$mode.txt; exit 1; }; \
-	  grep "^STAGE" $(CHIP_BUILD)/stage_$$mode.txt; \
+	  grep "^PARASITICS\|^STAGE" $(CHIP_BUILD)/stage_$$mode.txt; \
+	done
+
+# Each case must fail on its own fault: a figures session with no parasitics
+# file, with a file that holds one net of the routed chip alone, and on a
+# database that is not routed.
+chip-figures-test:
+	@mkdir -p $(CHIP_BUILD)/figures/test
+	@awk '{ print } /^\*END/ { exit }' $(CHIP_RESULTS)/6_final.spef > $(CHIP_BUILD)/figures/test/one_net.spef
+	@for case in "spef $(CHIP_BUILD)/figures/test/none.spef $(CHIP_FIGURES_DB) FAIL.no.parasitics.file" \
+	  "spef $(CHIP_BUILD)/figures/test/one_net.spef $(CHIP_FIGURES_DB) FAIL.[0-9]*.drivers.without.parasitics" \
+	  "extracted $(CHIP_BUILD)/figures/test/cts.spef $(CHIP_RESULTS)/4_cts.odb FAIL.[0-9]*.signal.nets.without.routed.metal"; do \
+	  set -- $$case; \
+	  if $(CHIP_TIMING) DATABASE=$$3 SDC=$(CHIP_SDC) MODE=func PARASITICS=$$1 SPEF=$$2 EXTRACT_ARGS="$(CHIP_EXTRACT_ARGS)" \
+	    $(LAYOUT) $(CHIP_FLOW)/stage_figures.tcl > $(CHIP_BUILD)/figures/test/$$1_$$(basename $$2).txt 2>&1; then \
+	    echo "chip-figures-test: $$1 $$2 passed"; exit 1; fi; \
+	  grep -q "$$(echo $$4 | tr . ' ')" $(CHIP_BUILD)/figures/test/$$1_$$(basename $$2).txt \
+	    || { echo "chip-figures-test: $$1 $$2 failed without '$$4'"; exit 1; }; \
+	  echo "chip-figures-test: $$1 on $$(basename $$2) fails as it must"; \
 	done

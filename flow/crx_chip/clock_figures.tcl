@@ -1,16 +1,20 @@
 # One corner per session: with several loaded, a generated clock's latency
 # mixes them, and the host figures would set slow data against a fast clock.
-foreach lib $::env(FIGURE_LIBS) { read_liberty $lib }
 read_db $::env(DATABASE)
+
+# Extraction comes before the libraries: with the I/O cells' Liberty loaded
+# it puts 1.5 pF on the pad pin of every I/O cell, whose own capacitance
+# that Liberty already holds (0.22 pF).
+if {$::env(PARASITICS) eq "extracted"} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  source [file join [file dirname [info script]] extract.tcl]
+}
+
+foreach lib $::env(FIGURE_LIBS) { read_liberty $lib }
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-switch $::env(PARASITICS) {
-  extracted { source [file join [file dirname [info script]] extract.tcl] }
-  global_route { estimate_parasitics -global_routing }
-  default { estimate_parasitics -placement }
-}
+source [file join [file dirname [info script]] parasitics.tcl]
 set corner $::env(CORNER)
 
 # targets, in ns; FIGURE_LIMITS="name=value ..." replaces any of them
@@ -127,20 +131,48 @@ if {[llength $host_delays] != 36} {
 }
 figure host_spread [spread $host_delays] [dict get $limits host_spread] max
 
-# Core tree at the chip level: every core_clk register and the clock pin of
-# crx_core. The block's own tree is not added; the flat figure counts it.
+# Core tree at the chip level: every core_clk register here, and crx_core's
+# own registers, which its view gives as the clock pin's arrival plus the
+# block's shortest and longest clock tree paths at the pin's slew.
+proc block_tree_path {lib kind slew} {
+  set text [read [set file [open $lib]]]
+  close $file
+  set pin [string first {pin("core_clk")} $text]
+  set arc [string first "timing_type : ${kind}_clock_tree_path;" $text $pin]
+  if {$pin < 0 || $arc < 0} { return "" }
+  regexp {template_2\) \{\s*variable_1 : input_net_transition;\s*index_1\("([^"]*)"\)} $text -> index
+  regexp {cell_rise\(template_2\) \{\s*values\("([^"]*)"\)} [string range $text $arc end] -> values
+  set index [split $index ,]
+  set values [split $values ,]
+  set last [expr {[llength $index] - 2}]
+  for {set i 0} {$i < $last && $slew > [lindex $index [expr {$i + 1}]]} {incr i} {}
+  lassign [lrange $index $i [expr {$i + 1}]] x0 x1
+  lassign [lrange $values $i [expr {$i + 1}]] y0 y1
+  expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}
+}
+
 set core_arrivals {}
 set host_pins [all_registers -clock {host_clk host_clk_q} -clock_pins]
 foreach pin [all_registers -clock core_clk -rise_clock core_clk -clock_pins] {
-  if {[lsearch -exact $host_pins $pin] >= 0} continue
+  if {[lsearch -exact $host_pins $pin] >= 0 || [get_full_name $pin] eq "u_core/core_clk"} continue
   lappend core_arrivals [get_property $pin arrival_max_rise]
 }
+set chip_range [list [smallest $core_arrivals] [largest $core_arrivals]]
 set core_pin [get_pins u_core/core_clk]
 set core_pin_arrival [get_property $core_pin arrival_max_rise]
-lappend core_arrivals $core_pin_arrival
-puts [format "CORE %-5s %d clock pins, crx_core pin %.3f, earliest %.3f, latest %.3f" $corner \
-  [llength $core_arrivals] $core_pin_arrival [smallest $core_arrivals] [largest $core_arrivals]]
-if {[llength $core_arrivals] < 2} { set core_arrivals {} }
+set core_pin_slew [get_property $core_pin slew_max_rise]
+set block_view [lsearch -inline $::env(FIGURE_LIBS) *crx_core_*.lib]
+set block_range {}
+foreach kind {min max} {
+  set path [block_tree_path $block_view $kind $core_pin_slew]
+  if {$path eq ""} { puts "CORE $corner no ${kind}_clock_tree_path in $block_view" ; set core_arrivals {} ; break }
+  lappend block_range [expr {$core_pin_arrival + $path}]
+}
+if {[llength $block_range] == 2} { lappend core_arrivals {*}$block_range }
+puts [format "CORE %-5s %d chip registers %.3f to %.3f, crx_core pin %.3f (slew %.3f), its registers %s" $corner \
+  [llength $core_arrivals] {*}$chip_range $core_pin_arrival $core_pin_slew \
+  [join [lmap value $block_range { format %.3f $value }] " to "]]
+if {[llength $core_arrivals] < 3} { set core_arrivals {} }
 figure core_insertion [largest $core_arrivals] [dict get $limits core_insertion] max
 figure core_skew [spread $core_arrivals] [dict get $limits core_skew] max
 

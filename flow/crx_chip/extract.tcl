@@ -17,3 +17,5 @@ if {[llength $unrouted]} {
   exit 1
 }
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules {*}$::env(EXTRACT_ARGS)
+file mkdir [file dirname $::env(SPEF)]
+write_spef $::env(SPEF)

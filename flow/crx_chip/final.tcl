@@ -9,5 +9,5 @@ write_verilog -remove_cells {sg13g2_fill_* bondpad_* sg13g2_Filler* sg13g2_Corne
 
 # parasitics of the routed chip at the slow corner's rules
 source $::env(PLATFORM_DIR)/setRC.tcl
+set ::env(SPEF) $::env(RESULTS_DIR)/6_final.spef
 source [file join [file dirname [info script]] extract.tcl]
-write_spef $::env(RESULTS_DIR)/6_final.spef

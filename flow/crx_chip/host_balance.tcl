@@ -17,8 +17,10 @@ source [file join [file dirname [info script]] host_delays.tcl]
 # is another cell than the data's, because its data are constant. The
 # middle of the clock's four output delays is compared with the middle of
 # the data's, and dlygate4sd1 cells go in at the root of the earlier clock
-# one at a time, each followed by a new reading, until the two middles lie
-# within 0.125 ns (half a cell) of each other.
+# one at a time, each followed by a new reading, while the two middles lie
+# more than 0.19 ns apart. Routed and extracted, such a cell with its wire
+# takes about 0.38 ns against the 0.23 ns that these placement estimates
+# give it, so a cell goes in only where it brings the routed middles closer.
 proc middle {values} {
   set values [lsort -real $values]
   expr {([lindex $values 0] + [lindex $values end]) / 2.0}
@@ -37,7 +39,7 @@ set first_gap [host_gap]
 set gap $first_gap
 set dbu [$block getDbUnitsPerMicron]
 set added {}
-while {abs($gap) > 0.125 && [llength $added] < 8} {
+while {abs($gap) > 0.19 && [llength $added] < 8} {
   set clock [expr {$gap > 0 ? "host_clk_q" : "host_clk"}]
   set source [lindex [get_property [get_clocks $clock] sources] 0]
   lassign [[$block findInst [get_full_name [get_cells -of_objects $source]]] getLocation] x y

@@ -1,16 +1,19 @@
+read_db $::env(DATABASE)
+
+# Extraction comes before the libraries: with the I/O cells' Liberty loaded
+# it puts 1.5 pF on the pad pin of every I/O cell, whose own capacitance
+# that Liberty already holds (0.22 pF).
+if {$::env(PARASITICS) eq "extracted"} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  source [file join [file dirname [info script]] extract.tcl]
+}
 define_corners slow fast
 foreach lib $::env(SLOW_LIBS) { read_liberty -corner slow $lib }
 foreach lib $::env(FAST_LIBS) { read_liberty -corner fast $lib }
-read_db $::env(DATABASE)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-switch $::env(PARASITICS) {
-  extracted { source [file join [file dirname [info script]] extract.tcl] }
-  global_route { estimate_parasitics -global_routing }
-  default { estimate_parasitics -placement }
-}
+source [file join [file dirname [info script]] parasitics.tcl]
 
 # cells of the chip level, without pads, fill and the core block
 set area 0.0
