@@ -82,13 +82,23 @@ if {$::env(FLAT_TREE)} {
     }
   }
   set sinks {}
+  # The root gates' enable registers sit on the ungated trunk so that their launch and the
+  # gate's capture share the early clock; they are early by design and are not sinks of the tree.
+  set trunk_registers 0
   foreach pin [all_registers -clock core_clk -rise_clock core_clk -clock_pins] {
     if {[lsearch -exact $host_pins $pin] >= 0} continue
+    if {[string match */gate_enable* [get_full_name $pin]]} {
+      incr trunk_registers
+      continue
+    }
     dict set sinks [get_full_name $pin] $pin
   }
+  puts "CLOCK $corner $trunk_registers root-gate enable registers on the trunk left out"
   set macro_pins 0
   foreach cell [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
+    # the memories' BIST clocks are tied off
     foreach pin [get_pins -of_objects $cell -filter "is_clock == 1"] {
+      if {[string match *BIST* [get_full_name $pin]]} continue
       incr macro_pins
       dict set sinks [get_full_name $pin] $pin
     }
@@ -101,7 +111,7 @@ if {$::env(FLAT_TREE)} {
   set earliest ""
   dict for {name pin} $sinks {
     set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival] || $arrival > 1e6} {
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
       puts "CLOCK $corner no arrival at $name"
       continue
     }
