@@ -6,7 +6,7 @@ include $(ROOT)/verify/verify.mk
 include $(ROOT)/model/murphi/model.mk
 
 .PHONY: ci test units model-checks bench docs signoff-rtl signoff-rtl-core early \
-  flow-ci place route signoff handoff clean
+  place signoff signoff-core signoff-chip scan-sim-chip flat-utilization
 
 # the landing test: every step runs, and the last line counts them
 ci test:
@@ -32,7 +32,7 @@ bench:
 
 # sign-off of the sources: lock, design description and bench, at both levels
 signoff-rtl:
-	cd $(ROOT) && signoff run signoff/crx_chip.toml --only lock,design,bench,mutants -j 4
+	cd $(ROOT) && signoff run signoff/crx_chip.toml --only lock,design,bench,coverage,mutants -j 4
 signoff-rtl-core:
 	cd $(ROOT) && signoff run signoff/crx_core.toml --only lock,design,bench
 
@@ -43,3 +43,20 @@ docs:
 	bash $(ROOT)/doc/check_docs.sh
 
 place: core-place chip-place
+
+# every level from the sources to GDS, the sign-off command on each, then the project's own scripts;
+# each step runs even when an earlier one fails, and the last line counts them
+signoff:
+	$(ROOT)/scripts/run_steps.sh core-gds core-views core-equivalence-routed core-clocks chip-gds chip-fill \
+	  signoff-core signoff-chip flat-timing power chip-clocks scan-sim scan-sim-chip xcheck flat-utilization
+
+signoff-core:
+	cd $(ROOT) && signoff run signoff/crx_core.toml -j 8
+signoff-chip:
+	cd $(ROOT) && signoff run signoff/crx_chip.toml -j 8
+scan-sim-chip:
+	$(MAKE) --no-print-directory scan-sim SCAN_LEVEL=crx_chip
+flat-utilization: $(CORE_RESULTS)/6_final.gds
+	python3 $(ROOT)/flow/check_floorplan.py $(CORE_RESULTS)/6_final.def --config $(ROOT)/flow/crx_core/config.mk \
+	  $(addprefix --lef ,$(CORE_LEFS) $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef \
+	  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef) --chip-def $(ROOT)/build/chip_flow/crx_chip_final.def

@@ -40,7 +40,34 @@ the row says otherwise, and hold at the fast corner (1.32 V, -40 C).
 
 ## Status
 
-STATUS_TEXT
+Neither level is signed off yet. The figures above come from the commits named in the table; the
+latest commit changes no RTL or layout script since them except where its message says so.
+
+Closed:
+- Specification, interface document and design review table; Python reference model (bit-exact
+  channelizer, detection, arbiter, replay and framer) and two Murphi models of the arbiter.
+- Full RTL of both levels with all ten SRAM macros; TAPS set to 3 at the first synthesis.
+- The chip testbench, written from the specification, with nine runs that pass; coverage and mutants
+  pass in the sign-off command.
+- Constraints of both levels in both modes; synthesis, floorplans, placement, clock trees, routing and
+  GDS of both levels; crx_core's LEF and per-corner Liberty views; the chip built on them.
+- The second reading's four arbiter cases (index wrap, lane time bases, edge scores, several matching
+  entries), with unit cases and bench runs that cover them.
+
+Open (each with its figure in signoff/pending or in the table):
+- A whole sign-off run of crx_core was made on the routed layout of a20b746 (record in runs/); its bench,
+  coverage, mutants, gate-level, power and ir checks could not build the bench there, and are being run
+  again. No whole sign-off run of crx_chip has been made yet; the chip's slack, electrical and clocks
+  checks passed in a partial run.
+- Flat utilization is 54.1% against 53%.
+- The four-state reset check passes on the RTL but not on the netlists, where scan_out is unknown
+  after reset.
+- crx_core's global route ends with about 1,400 tracks of overflow against the adjusted capacity,
+  although detailed routing is clean; the chip's merged GDS misses the density rules in the windows over
+  crx_core.
+- `make signoff` has been written but not yet run from a clean checkout. RTL freeze is not declared.
+
+Known limits of the design are listed in doc/integration.rst.
 
 ## Use
 
@@ -49,7 +76,7 @@ The tests that every landing runs:
     make ci
 
 This runs the model checks, the unit benches, the sign-off command on the sources of both levels
-(lock, design description and bench), the crx_core flow through placement with its checks and the
+(lock, design description and bench, with coverage and mutants on the chip bench), the crx_core flow through placement with its checks and the
 equivalence proof of its netlist, the early sign-off of both levels and the document build. Its last
 line counts the steps that passed and failed.
 
