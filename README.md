@@ -32,11 +32,11 @@ the row says otherwise, and hold at the fast corner (1.32 V, -40 C).
 | idle standard-cell power at most 15% of full load | 9.1% (5.25 mW against 57.6 mW at typical) | `make power` on the routed netlists of 09:45 (core) and 07:58 (chip), b7e7bfa |
 | square core at 53% utilization, computed flat | 54.1% (missed, see signoff/pending) | flow/check_floorplan.py --chip-def, routed levels of 2fbdf5d |
 | signals on Metal1 to Metal5, grid on TopMetal1 and 2 | crx_core routing check passes; chip ports sit on the TopMetal2 bond pads | sign-off of crx_core, a20b746 |
-| static IR drop 1.5% per level | not measured yet (the power and ir checks of crx_core did not run, see Status) | |
+| static IR drop 1.5% per level | crx_core 0.10%; crx_chip not measured yet | sign-off ir of crx_core, a20b746 (runs/core_signoff_1.rst) |
 | replay speed at least 2.0 (goal of the limits) | 2.05 | chip bench, workload run, e203234 |
 | about 32,000 cells with TAPS 3 or 4 | TAPS 3; synthesis 37,500 (crx_core) and 2,900 (crx_chip); routed 48,585 and 4,300 | runs/synth-taps.rst; runs/core_route_final.rst |
-| mutants: 85% of 30 and 70% of 20 in control logic | 27 of 30 and 15 of 20 | sign-off mutants of crx_chip, e203234 |
-| coverage: 90% of lines and branches | passes | sign-off coverage of crx_chip, b5a4812 |
+| mutants: 85% of 30 and 70% of 20 in control logic | crx_chip's draw 27 of 30 and 15 of 20; crx_core's draw 22 of 30 (missed) and 75% | sign-off mutants, e203234 and a20b746 |
+| coverage: 90% of lines and branches | 99.7% of lines, 99.0% of branches | sign-off coverage of crx_core, a20b746 |
 
 ## Status
 
@@ -55,10 +55,10 @@ Closed:
   entries), with unit cases and bench runs that cover them.
 
 Open (each with its figure in signoff/pending or in the table):
-- A whole sign-off run of crx_core was made on the routed layout of a20b746 (record in runs/); its bench,
-  coverage, mutants, gate-level, power and ir checks could not build the bench there, and are being run
-  again. No whole sign-off run of crx_chip has been made yet; the chip's slack, electrical and clocks
-  checks passed in a partial run.
+- A whole sign-off run of crx_core was made on the routed layout of a20b746 (runs/core_signoff_1.rst):
+  everything passes but mutants (22 of 30) and drc (2,580 M2.b and 516 NW.b1 faults). No whole sign-off
+  run of crx_chip has been made yet; the chip's slack, electrical and clocks checks passed in a partial
+  run.
 - Flat utilization is 54.1% against 53%.
 - The four-state reset check passes on the RTL but not on the netlists, where scan_out is unknown
   after reset.
