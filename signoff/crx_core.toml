@@ -60,3 +60,10 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 [[corner]]
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# synthesis simplifies these registers with facts that hold only in states reachable from reset, so a
+# register-by-register comparison from any state differs; the equivalence job proves the routed netlist
+# equal to the RTL from reset (runs/core_route_final.rst)
+[[retimed]]
+registers = ["u_playback.*", "u_regs.*"]
+reason = "synthesis uses invariants of the states reachable from reset in the arbiter, the replay slots and the register file's read data and counter increments; sequential equivalence of the routed netlist with the RTL from reset is proved by the project's equivalence job"
