@@ -125,6 +125,9 @@ class Def:
             self.net_layers[name] = set(re.findall(r"(?:ROUTED|NEW) (\S+)", text))
 
 
+MACRO_GAP = 1.8
+
+
 def macro_box(component, sizes):
     _, x, y, orient = component["place"]
     width, height = sizes[component["master"]]
@@ -218,6 +221,10 @@ def main():
             for other in boxes[index + 1:]:
                 if overlaps(box, other):
                     faults.append(f"macros at {box} and {other} overlap")
+                # the memories' N-wells reach their edges, and the kit wants
+                # 1.8 um of P-well between N-wells on different supplies
+                elif overlaps([box[0] - MACRO_GAP, box[1] - MACRO_GAP, box[2] + MACRO_GAP, box[3] + MACRO_GAP], other):
+                    faults.append(f"macros at {box} and {other} stand closer than {MACRO_GAP} um")
 
     # keep-outs: no cell inside a macro's halo
     keep_outs = [(name, [box[0] - halo_x, box[1] - halo_y, box[2] + halo_x, box[3] + halo_y])
@@ -395,6 +402,13 @@ def check_chains(design, settings):
             faults.append(f"chain {chain}: ends at {order[-1]}, which does not reach {port}")
         if any(fnmatch.fnmatchcase(order[-1], pattern) for pattern in avoid):
             faults.append(f"chain {chain}: ends on the synchronizer stage {order[-1]}")
+        # a last flop without a reset leaves scan_out unknown after reset
+        reset_net = driven_by.get((order[-1], "RESET_B"))
+        tied = reset_net is None or any(
+            design.components.get(inst, {}).get("master", "").startswith("sg13g2_tie")
+            for inst, _ in design.nets.get(reset_net, []))
+        if tied:
+            faults.append(f"chain {chain}: ends on {order[-1]}, which has no reset")
         lengths.append(len(order))
     missing = flops - chained
     if missing:

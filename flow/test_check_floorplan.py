@@ -32,11 +32,40 @@ def break_chain(text):
     return re.sub(r"\( (\S+) SCD \)", "", text, count=1)
 
 
+def abut_macros(text):
+    # the second ring row moved down onto the third, edge to edge
+    ring4 = re.search(r"- \S*u_ring4\S* RM_IHPSG13_1P_256x64_c2_bm_bist .*?\( (\d+) (\d+) \)", text, flags=re.S)
+    height = 118780  # the ring memory's height in DEF units
+    top = int(ring4.group(2)) + height
+    return re.sub(r"(- \S*u_ring2\S* RM_IHPSG13_1P_256x64_c2_bm_bist .*?\( \d+ )\d+( \))",
+                  lambda m: m.group(1) + str(top) + m.group(2), text, count=1, flags=re.S)
+
+
+def reset_free_end(text):
+    # the last flop of chain 0 loses its reset: its RESET_B joins a tie-high net
+    nets = re.findall(r"^ *- (\S+) ((?:\( \S+ \S+ \) ?)+)", text, flags=re.M)
+    pins = {name: re.findall(r"\( (\S+) (\S+) \)", body) for name, body in nets}
+    net = "scan_out[0]"
+    flop = None
+    while flop is None:
+        drivers = [(inst, pin) for inst, pin in pins[net] if pin in ("X", "Y", "Q")]
+        inst, pin = drivers[0]
+        if pin == "Q":
+            flop = inst
+        else:
+            net = next(name for name, connections in pins.items() if (inst, "A") in connections)
+    text = text.replace(f"( {flop} RESET_B )", "", 1)
+    tie = re.search(r"^ *- (\S+) sg13g2_tiehi ", text, flags=re.M).group(1)
+    return text.replace(f"( {tie} L_HI )", f"( {tie} L_HI ) ( {flop} RESET_B )", 1)
+
+
 CASES = [
     ("turned macro", turn_macro, "is turned"),
     ("mirrored macro", flip_macro, "its row needs R0"),
     ("pin on the wrong edge", move_pin, "its interface is east"),
     ("broken chain", break_chain, "chain"),
+    ("abutted macros", abut_macros, "stand closer than"),
+    ("chain ending without a reset", reset_free_end, "which has no reset"),
 ]
 
 

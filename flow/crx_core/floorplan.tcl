@@ -33,7 +33,7 @@ proc place_row {kind west east y orientation} {
 }
 
 # rows from the south edge up: the windows, band C, the state memories, band B,
-# then the ring rows back to back; the first ring row sits on the north edge and
+# then the ring rows back to back one cell row apart; the first ring row sits on the north edge and
 # band A takes the rest
 set band_c 480.0
 set band_b 420.0
@@ -45,7 +45,11 @@ set band_c_top [expr {$top - [lindex [macro_size [crx_macro state 0]] 1]}]
 set band_b_bottom $top
 set top [place_row ring 4 5 [snap_to_rows [expr {$top + $band_b}]] R0]
 set band_b_top [expr {$top - [lindex [macro_size [crx_macro ring 4]] 1]}]
-set top [place_row ring 2 3 $top MX]
+# the two ring rows stand back to back one cell row apart: abutted, the
+# memories' edge Metal2 shapes lie 0.05 um apart (the kit's Metal2 space is
+# 0.21 um) and their N-wells, on different supplies, leave no P-well between
+# them (1.8 um at least)
+set top [place_row ring 2 3 [expr {$top + $row_height}] MX]
 set band_a_bottom $top
 set ring_height [lindex [macro_size [crx_macro ring 0]] 1]
 place_row ring 0 1 [expr {$core_y1 - $ring_height}] R0

@@ -15,11 +15,27 @@ proc port_net {name} {
   return $net
 }
 
-proc avoid_end {name} {
+# a flop whose reset pin is tied (or absent) holds an unknown value after
+# reset, and as the last of a chain it would leave scan_out unknown
+proc without_reset {inst} {
+  set reset [$inst findITerm RESET_B]
+  if {$reset eq "NULL"} { return 1 }
+  set net [$reset getNet]
+  if {$net eq "NULL"} { return 1 }
+  if {[llength [$net getBTerms]] > 0} { return 0 }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    return [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]
+  }
+  return 1
+}
+
+proc avoid_end {inst} {
+  set name [$inst getName]
   foreach pattern $::env(CRX_SCAN_END_AVOID) {
     if {[string match $pattern $name]} { return 1 }
   }
-  return 0
+  without_reset $inst
 }
 
 # serpentine through bands of the given height, north to south or back
@@ -57,9 +73,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     [serpentine [lrange $slice 0 [expr {$middle - 1}]] $band 1] \
     [lreverse [serpentine [lrange $slice $middle end] $band 1]]]
 
-  # never end on a synchronizer stage
+  # never end on a synchronizer stage or on a flop without a reset
   set end [expr {[llength $order] - 1}]
-  while {$end > 0 && [avoid_end [[lindex $order $end] getName]]} { incr end -1 }
+  while {$end > 0 && [avoid_end [lindex $order $end]]} { incr end -1 }
   if {$end < [llength $order] - 1} {
     set order [concat [lrange $order 0 [expr {$end - 1}]] [lrange $order [expr {$end + 1}] end] [list [lindex $order $end]]]
   }
