@@ -174,21 +174,35 @@ core-clocks-test: $(CORE_CLOCK_INPUT)
 # global route with timing repair on its parasitics, then antenna repair
 CORE_GRT_INPUTS = $(addprefix $(CORE_FLOW)/,config.mk layers.tcl tracks.tcl channels.tcl global_route_finish.tcl)
 CORE_ROUTE_INPUTS = $(CORE_FLOW)/config.mk
+CORE_ECO_INPUTS = $(CORE_FLOW)/config.mk $(CORE_FLOW)/eco.tcl
+CORE_ECO_HOLD_MARGIN ?= 0.05
 
 .PHONY: core-grt core-route core-gds core-views core-routed-image core-report-routed
 $(CORE_STAMPS)/grt.sum: FORCE
 	$(call core_stamp,$(CORE_GRT_INPUTS))
 $(CORE_STAMPS)/route.sum: FORCE
 	$(call core_stamp,$(CORE_ROUTE_INPUTS))
+$(CORE_STAMPS)/eco.sum: FORCE
+	$(call core_stamp,$(CORE_ECO_INPUTS))
 
 core-grt: $(CORE_RESULTS)/5_1_grt.odb
 $(CORE_RESULTS)/5_1_grt.odb: $(CORE_RESULTS)/4_cts.odb $(CORE_STAMPS)/grt.sum
 	$(CORE_STAGE) do-5_1_grt
 
-# detailed route, antenna repair after it, and filler cells
+# detailed route with antenna repair, then a round of hold repair on the
+# extracted wires that routes only the new and resized cells, and filler cells
 core-route: $(CORE_RESULTS)/5_route.odb
-$(CORE_RESULTS)/5_route.odb: $(CORE_RESULTS)/5_1_grt.odb $(CORE_STAMPS)/route.sum
-	$(CORE_STAGE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(CORE_RESULTS)/5_2_route.odb: $(CORE_RESULTS)/5_1_grt.odb $(CORE_STAMPS)/route.sum
+	$(CORE_STAGE) do-5_2_route
+$(CORE_RESULTS)/5_route.odb: $(CORE_RESULTS)/5_2_route.odb $(CORE_STAMPS)/eco.sum
+	$(CORE_TIMING) DATABASE=$< SDC=$(CORE_RESULTS)/5_1_grt.sdc THREADS=$(CORE_THREADS) SPEF=$(CORE_RESULTS)/5_3_eco.spef \
+	  ECO_HOLD_MARGIN=$(CORE_ECO_HOLD_MARGIN) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	  DRC_REPORT=$(CORE_WORK)/reports/ihp-sg13g2/crx_core/base/5_3_eco_drc.rpt FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
+	  DATABASE_OUT=$(CORE_RESULTS)/5_3_eco.odb $(LAYOUT) $(CORE_FLOW)/eco.tcl > $(CORE_LOGS)/5_3_eco.log 2>&1 \
+	  || { tail -20 $(CORE_LOGS)/5_3_eco.log; exit 1; }
+	grep "FLW-096" $(CORE_LOGS)/5_3_eco.log
+	cp $(CORE_RESULTS)/5_3_eco.odb $@
+	$(CORE_STAGE) do-5_route.sdc
 
 # final database, its DEF, netlist and parasitics, then the GDS merged with
 # the cells' and memories' own layouts
