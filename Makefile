@@ -48,7 +48,7 @@ place: core-place chip-place
 # each step runs even when an earlier one fails, and the last line counts them
 signoff:
 	$(ROOT)/scripts/run_steps.sh core-gds core-views core-equivalence-routed core-clocks chip-gds chip-fill \
-	  signoff-core signoff-chip flat-timing power chip-clocks scan-sim scan-sim-chip xcheck flat-utilization
+	  signoff-core signoff-chip flat-timing power chip-clocks chip-signal-layers scan-sim scan-sim-chip xcheck xcheck-netlist flat-utilization
 
 signoff-core:
 	cd $(ROOT) && signoff run signoff/crx_core.toml -j 8

@@ -59,7 +59,7 @@ XCHECK_DESIGN ?= $(VERIFY_ROOT)/rtl/crx_pkg.sv \
   $(XCHECK_CORE_NETLIST) $(VERIFY_ROOT)/rtl/crx_chip.sv
 XCHECK_SEED ?= 1
 
-.PHONY: scan-sim scan-sim-test xcheck xcheck-test
+.PHONY: scan-sim scan-sim-test xcheck xcheck-test xcheck-netlist
 
 scan-sim:
 	@for file in $(SCAN_DEF) $(SCAN_BLOCK_DEF); do test -f $$file || { echo "scan-sim: no layout $$file"; exit 1; }; done
@@ -85,6 +85,11 @@ $(XCHECK_BUILD)/files.f: FORCE_XCHECK
 xcheck: $(XCHECK_BUILD)/files.f
 	@for file in $(XCHECK_DESIGN); do test -f $$file || { echo "xcheck: no design file $$file"; exit 1; }; done
 	$(XCHECK_RUN) $< xcheck_tb $(XCHECK_SEED) $(XCHECK_BUILD)/xcheck.log
+
+# the same check on the routed netlists of both levels, as scan-sim-chip writes them
+xcheck-netlist:
+	$(MAKE) --no-print-directory xcheck XCHECK_BUILD=$(VERIFY_BUILD)/xcheck_netlist \
+	  XCHECK_DESIGN="$(VERIFY_BUILD)/scan_crx_chip/netlist.v $(VERIFY_BUILD)/scan_crx_chip/block.v"
 
 # a copy of the RTL with the control register's reset taken out must fail
 xcheck-test:

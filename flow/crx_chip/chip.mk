@@ -227,6 +227,13 @@ $(CHIP_BUILD)/crx_chip_filled.gds: $(CHIP_BUILD)/crx_chip.gds
 	  || { tail $(CHIP_BUILD)/fill/filler.log; exit 1; }
 	mv $(CHIP_BUILD)/fill/crx_chip_filled.gds $@
 
+# routed nets within Metal5, the ports apart: they stand on the bond pads,
+# whose pins reach TopMetal2
+.PHONY: chip-signal-layers
+chip-signal-layers: $(CHIP_BUILD)/crx_chip_final.def
+	python3 $(CHIP_ROOT)/flow/check_signal_layers.py $< --top Metal5 --lef $(CHIP_PLATFORM)/lef/sg13g2_tech.lef
+	python3 $(CHIP_ROOT)/flow/test_check_signal_layers.py $< Metal5 $(CHIP_PLATFORM)/lef/sg13g2_tech.lef
+
 # the kit's density rules alone, on the filled layout
 chip-density: $(CHIP_BUILD)/crx_chip_filled.gds
 	rm -rf $(CHIP_BUILD)/density
