@@ -20,7 +20,7 @@ set corner $::env(CORNER)
 # targets, in ns; FIGURE_LIMITS="name=value ..." replaces any of them
 set limits [dict create \
   adc_insertion 3.5 adc_skew 0.5 adc_data_spread 0.8 adc_setup 0.0 adc_hold 0.0 \
-  host_spread 1.0 core_insertion 3.5 core_skew 0.7]
+  host_spread 1.0 core_insertion 3.5]
 if {[info exists ::env(FIGURE_LIMITS)]} {
   foreach item $::env(FIGURE_LIMITS) {
     lassign [split $item =] name value
@@ -174,7 +174,13 @@ puts [format "CORE %-5s %d chip registers %.3f to %.3f, crx_core pin %.3f (slew 
   [join [lmap value $block_range { format %.3f $value }] " to "]]
 if {[llength $core_arrivals] < 3} { set core_arrivals {} }
 figure core_insertion [largest $core_arrivals] [dict get $limits core_insertion] max
-figure core_skew [spread $core_arrivals] [dict get $limits core_skew] max
+
+# The view's shortest tree path is that of the root gates' enable registers
+# on the ungated trunk, so the skew here is only printed. Flat timing judges
+# it from every register of both levels, those registers left out.
+if {[llength $core_arrivals]} {
+  puts [format "CORE %-5s skew %.3f through the view, judged by flat timing" $corner [spread $core_arrivals]]
+}
 
 if {$failures} {
   puts "FIGURES $corner: $failures failed"
