@@ -3,6 +3,7 @@
   "files": [
     "rtl/crx_pkg.sv",
     "rtl/crx_coef_rom.sv",
+    "rtl/crx_rst_mux.sv",
     "rtl/crx_rst_sync.sv",
     "rtl/crx_clk_gate.sv",
     "rtl/crx_win_ram.sv",

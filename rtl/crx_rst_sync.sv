@@ -23,6 +23,12 @@ module crx_rst_sync (
     end
   end
 
-  assign rst_out_n = test_mode ? test_rst_n : synced;
+  // a cell of its own, so that synthesis cannot fold the pin reset into the synchronized one
+  crx_rst_mux u_test_mux (
+    .rst0_n(synced),
+    .rst1_n(test_rst_n),
+    .select(test_mode),
+    .rst_out_n(rst_out_n)
+  );
 
 endmodule

@@ -18,7 +18,7 @@ pads=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog
 models=("$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" "$pads/sg13g2_io.v")
 mkdir -p "$build"
 
-common=(crx_pkg.sv crx_sync.sv crx_rst_sync.sv crx_clk_gate.sv crx_clk_mux.sv crx_clk_inv.sv)
+common=(crx_pkg.sv crx_sync.sv crx_rst_mux.sv crx_rst_sync.sv crx_clk_gate.sv crx_clk_mux.sv crx_clk_inv.sv)
 
 declare -A sources
 sources[clk_rst]="crx_clk_rst.sv"
