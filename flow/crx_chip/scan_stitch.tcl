@@ -120,16 +120,17 @@ proc stitch {name data start_clock start_edge x y keys exit} {
       set data [lockup $data $clock_net $x $y]
       incr latches
     }
-    # the last segment is ordered back from the pad, so that the chain ends
-    # beside it, and never on the first stage of a synchronizer
+    # The last segment is ordered back from the pad, so that the chain ends
+    # beside it. No segment ends on the first stage of a synchronizer, since
+    # the lockup latch or pad after it is transparent in every mode.
     if {$key eq [lindex $keys end]} {
       set order [lreverse [order_from $exit_x $exit_y [dict get $segments $key]]]
-      set end [expr {[llength $order] - 1}]
-      while {$end > 0 && [synchronizer_input [lindex $order $end]]} { incr end -1 }
-      set order [concat [lreplace $order $end $end] [list [lindex $order $end]]]
     } else {
       set order [order_from $x $y [dict get $segments $key]]
     }
+    set end [expr {[llength $order] - 1}]
+    while {$end > 0 && [synchronizer_input [lindex $order $end]]} { incr end -1 }
+    set order [concat [lreplace $order $end $end] [list [lindex $order $end]]]
 
     foreach inst $order {
       set scd [$inst findITerm SCD]
