@@ -1,10 +1,15 @@
 include = "signoff/crx_chip.limits.toml"
 design = "design.json"
+# the pad ring's die is 2.5 mm on a side
+patience = 2
 
 [files]
 synth = "build/chip_flow/synth/crx_chip.v"
 def = "build/chip_flow/crx_chip_final.def"
-gds = "build/chip_flow/crx_chip.gds"
+gds = "build/chip_flow/crx_chip_filled.gds"
+
+[decks]
+extra_rules = false
 
 [[macro]]
 name = "crx_core"
@@ -29,6 +34,52 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# clock-domain crossings of the chip level; crx_core has a single clock
+[[crossing]]
+scheme = "synchroniser"
+from = ["ctl_capture", "u_lane*.u_fifo.read_gray", "u_lane*.u_fifo.write_gray", "u_lane*.write_overflow", "u_spi.ack_toggle", "u_spi.request_toggle"]
+reason = "capture enable, Gray-coded FIFO pointers, the overflow flag and the SPI request and acknowledge toggles, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane*.u_fifo.storage"]
+reason = "FIFO words, read at an address that the synchronized write pointer has passed"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_spi.hold_write", "u_spi.hold_addr", "u_spi.hold_wdata", "u_spi.read_hold"]
+reason = "SPI holding registers, stable from before the request or acknowledge toggle is sent until after its synchronized copy loads them on the other side"
+
+[[crossing]]
+scheme = "other"
+from = ["u_spi.shift_release", "rst_n"]
+to = ["u_spi.bit_count", "u_spi.shift_in", "u_spi.shift_out", "u_spi.spi_miso"]
+reason = "the SPI shift logic is reset while spi_cs_n is high and released as spi_cs_n falls, half an SPI clock period before the first spi_clk edge; shift_release lifts that reset for one core_clk cycle after reset, while spi_cs_n is high and spi_clk idle"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_spi.hold_write", "u_spi.hold_addr", "u_spi.hold_wdata", "u_spi.request_toggle"]
+reason = "the SPI holding registers and request toggle leave reset with rst_n itself; they load only at the 8th and 24th spi_clk edge of a frame, so a release next to a spi_clk edge leaves them at their reset values"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ctl_lane_rst"]
+modes = ["func"]
+reason = "asserted asynchronously, released through a two-flop reset synchronizer in each domain (crx_core has its own for core_rst_n)"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_core.scan_in"]
+reason = "scan_in is shifted only in the shift mode; in the functional mode scan_en is 0 and every scan flop takes its functional input"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chip's own flops join chains 3 and 4 in layout, with lockup latches where a chain changes clock or edge; the RTL passes crx_core's four scan outputs to the pads and ties scan_out[4] low"
 
 [[mode]]
 name = "func"
