@@ -210,6 +210,7 @@ core-gds: $(CORE_RESULTS)/6_final.gds
 $(CORE_RESULTS)/6_final.gds: $(CORE_RESULTS)/5_route.odb
 	$(CORE_STAGE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(CORE_STAGE) do-gds
+	python3 $(CORE_FLOW)/gds_names.py $@
 
 # the routed database's abstract and one timing view per corner, each corner
 # in a session of its own; the constraints lose their driving cells first
