@@ -45,15 +45,16 @@ docs:
 place: core-place chip-place
 
 # every level from the sources to GDS, the sign-off command on each, then the project's own scripts;
-# each step runs even when an earlier one fails, and the last line counts them
+# each step runs even when an earlier one fails, and the last line counts them.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 signoff:
 	$(ROOT)/scripts/run_steps.sh core-gds core-views core-equivalence-routed core-clocks chip-gds chip-fill \
 	  signoff-core signoff-chip flat-timing power chip-clocks chip-signal-layers scan-sim scan-sim-chip xcheck xcheck-netlist flat-utilization
 
 signoff-core:
-	cd $(ROOT) && signoff run signoff/crx_core.toml -j 8
+	cd $(ROOT) && signoff run signoff/crx_core.toml -j 8 $(SIGNOFF_ARGS)
 signoff-chip:
-	cd $(ROOT) && signoff run signoff/crx_chip.toml -j 8
+	cd $(ROOT) && signoff run signoff/crx_chip.toml -j 8 $(SIGNOFF_ARGS)
 scan-sim-chip:
 	$(MAKE) --no-print-directory scan-sim SCAN_LEVEL=crx_chip
 flat-utilization: $(CORE_RESULTS)/6_final.gds

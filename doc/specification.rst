@@ -1678,6 +1678,15 @@ static IR drop, DRC and LVS. Scripts of the project add the rest:
   per lane at both corners, the host port spread and flat utilization,
 * the ratio of idle to full-load power from the two power analyses.
 
+RTL freeze
+----------
+
+The RTL of both levels is frozen from the first whole sign-off of both
+levels on. A later change to rtl/ must name its reason in its commit
+message: a report of the sign-off command or of the project's own scripts, a
+row of the design review, or a test that fails without it. The testbench,
+the vectors, the constraints and the layout scripts stay open.
+
 Measured results
 ================
 

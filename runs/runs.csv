@@ -55,3 +55,5 @@ chip_route_1,crx_chip,detailed route,0.000,0.000,0.027,0,0,96865,,2026-12-21,ca7
 chip_route_2,crx_chip,detailed route,0.000,0.000,0.108,0,0,94666,,2026-12-21,219a1e3,crx_core's routed views (block tree 0.42 to 1.73 ns at slow); block pin early at 1.24 ns; figures with read-back parasitics; flat hold met in both modes; host spread 0.999 slow
 chip_route_3,crx_chip,detailed route,0.000,0.000,0.108,0,0,94684,,2026-12-21,219a1e3,host clock balanced with one delay cell; host spread 0.760 slow 0.496 fast; flat insertion 3.109 ns slow; flat skew 1.377 slow from five root-gate enable registers in crx_core
 core_signoff_1,crx_core,sign-off,0.526,0.000,0.025,,3096,806561,48585,2026-12-21 11:20,a20b746,"whole sign-off: slack, lvs, routing, equiv, ir (0.10%) and power pass; rtl passes with [[retimed]]; mutants 22 of 30; drc 2580 M2.b and 516 NW.b1"
+core_signoff_2,crx_core,sign-off,0.334,0.000,0.098,,0,804042,,2026-12-21 12:37,0e42081,"whole sign-off with the ring rows one row apart and the ECO stage: every check passes but mutants, which caught enough only with new bench checks not yet committed, and whose pending row was then reported as unused; drc passes without the extra decks; record written"
+chip_signoff_1,crx_chip,sign-off,0.837,0.000,0.095,,density,94773,,2026-12-21 13:27,0e42081,"whole sign-off: slack, lvs, bench, coverage, mutants, power and ir pass; crossings, routing top_layer, equiv and rtl ([[inserted]] missing), gatesim (random starts) and drc density fail (runs/chip_signoff_1.rst)"
