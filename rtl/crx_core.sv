@@ -176,11 +176,9 @@ module crx_core
   logic [GATES-1:0] gate_enable;
   logic [GATES-1:0] gated_clk;
 
-  // the gates run while the core is held in reset, so that every gated
-  // register also takes its reset value on a clock edge
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
-      gate_enable <= '1;
+      gate_enable <= '0;
     end else begin
       gate_enable <= {GATES{clock_on}};
     end
