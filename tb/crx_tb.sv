@@ -1428,9 +1428,23 @@ module crx_tb;
     end
   endtask
 
+  // one more case from reset, with its outcomes, counters and, where every lane has bins, detections
+  task automatic run_case(input string name, input int replays, input int window = 4);
+    abort_lanes = 3'b000;
+    bring_up(name, replays, window);
+    play_all();
+    wait_quiet(200000.0);
+    check_outcomes(1'b1);
+    check_slots_idle();
+    check_counters();
+    if (bins_count > 0 && bins_mask == 7) begin
+      check_detections();
+    end
+  endtask
+
   // channelizer against the model
   task automatic run_channelizer();
-    watchdog_ns = 400000.0;
+    watchdog_ns = 900000.0;
     bring_up("chan", 128);
     play_all();
     wait_quiet(200000.0);
@@ -1449,6 +1463,11 @@ module crx_tb;
     if (unchecked_samples > 0) begin
       fail($sformatf("%0d replayed samples lay outside the model's frames", unchecked_samples));
     end
+
+    // detections of bin 7 counted against the model, and a packet on a Nyquist alias beside one
+    // of the next lane
+    run_case("tune", 64);
+    run_case("alias", 64);
   endtask
 
   // idle: capture disabled, clocks and ADC data running
@@ -1589,7 +1608,7 @@ module crx_tb;
   // merging and the same-packet rule
   task automatic run_merge();
     logic [15:0] data;
-    watchdog_ns = 800000.0;
+    watchdog_ns = 1500000.0;
 
     // merging: Nyquist alias, edge channel, bins 8, 6 and 7 of one packet
     bring_up("merge", 128);
@@ -1640,6 +1659,21 @@ module crx_tb;
     reg_expect(REG_DETECT_COUNT, 16'(packets), 16'hFFFF, "with one entry for each packet of the burst");
     reg_expect(REG_DROP_FULL_COUNT, 16'd0, 16'hFFFF, "after the burst");
     reg_expect(REG_DROP_OLD_COUNT, 16'd0, 16'hFFFF, "after the burst");
+
+    // the seventh entry opened by an edge packet
+    run_case("edge", 8);
+    reg_expect(REG_DETECT_COUNT, 16'(packets), 16'hFFFF, "with one entry for each packet of the edge case");
+
+    // packet pairs whose detections reach the queue together, each packet in one entry
+    run_case("pairs", 8);
+    reg_expect(REG_DETECT_COUNT, 16'(packets), 16'hFFFF, "with one entry for each packet of the pairs");
+
+    // two packets of one lane in entries 0 and 3 that a detection between them merges
+    run_case("bridge", 256);
+    if (pkt_replays[3] + pkt_replays[4] != 1) begin
+      fail($sformatf("the packets in bins 6 and 9 were replayed %0d and %0d times, expected once together",
+                     pkt_replays[3], pkt_replays[4]));
+    end
   endtask
 
   // ring limits

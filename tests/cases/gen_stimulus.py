@@ -113,7 +113,8 @@ class Tone:
 
 
 class Case:
-    def __init__(self, name, duration_us, packets, tones=(), noise=1.0, seed=1, bins_lanes=()):
+    def __init__(self, name, duration_us, packets, tones=(), noise=1.0, seed=1, bins_lanes=(), bins_frames=None,
+                 pattern=PATTERN):
         self.name = name
         self.samples = int(round(duration_us * RATE_MHZ))
         self.packets = list(packets)
@@ -121,6 +122,8 @@ class Case:
         self.noise = noise
         self.seed = seed
         self.bins_lanes = tuple(bins_lanes)
+        self.bins_frames = bins_frames
+        self.pattern = pattern
 
     def lane_signals(self, seed):
         rng = np.random.default_rng(seed)
@@ -147,12 +150,12 @@ class Case:
         return words
 
 
-def detections(i, q, lane):
+def detections(i, q, lane, pattern=PATTERN):
     """Detections of one lane for each of the 16 alignments: {phase: [(frame, Detection)]}."""
     result = {}
     for phase in range(PHASES):
         frames = chan.channelize_array(i[phase:], q[phase:], TAPS)
-        pipes = [detect.DetectPipe(p, PATTERN, SYNC_LENGTH, THRESHOLD) for p in range(2)]
+        pipes = [detect.DetectPipe(p, pattern, SYNC_LENGTH, THRESHOLD) for p in range(2)]
         found = []
         for j in range(frames.shape[0]):
             for k in range(16):
@@ -170,7 +173,7 @@ def verify(case, words):
     detected = {}
     for lane in range(LANES):
         i, q = words[lane]
-        for phase, hits in detections(i, q, lane).items():
+        for phase, hits in detections(i, q, lane, case.pattern).items():
             for frame, hit in hits:
                 sample = phase + FRAME * frame + 16 * TAPS - 1
                 owner = None
@@ -209,7 +212,7 @@ def centre_winners(case, words):
     for number, (lane, centre_bin) in found.items():
         if lane not in per_lane:
             i, q = words[lane]
-            per_lane[lane] = detections(i, q, lane)
+            per_lane[lane] = detections(i, q, lane, case.pattern)
         packet = case.packets[number]
         winner = True
         for phase, hits in per_lane[lane].items():
@@ -246,10 +249,15 @@ def neighbour(bin_a, bin_b):
 
 
 def check_plan(case):
-    """Packets that start together must not share or neighbour a bin, or the arbiter merges them."""
+    """Packets that start together must not share or neighbour a bin, or the arbiter merges them.
+
+    Two packets that both carry FLAG_ANY are left to merge.
+    """
     for a, first in enumerate(case.packets):
         for b in range(a + 1, len(case.packets)):
             second = case.packets[b]
+            if first.flags & second.flags & FLAG_ANY:
+                continue
             if abs(first.sync_start() - second.sync_start()) > 16 * FRAME:
                 continue
             for bin_a in first.bins():
@@ -299,6 +307,8 @@ def write_case(case, check=True):
         starts = [p.sync_start() for p in case.packets]
         bins_first = max(0, (min(starts) - 16 * TAPS) // FRAME - 8)
         bins_count = (case.samples - 16 * TAPS - PHASES) // FRAME - bins_first
+        if case.bins_frames is not None:
+            bins_count = min(bins_count, case.bins_frames)
         for lane in case.bins_lanes:
             i, q = words[lane]
             write_hex(OUT / f"chip_{case.name}_lane{lane}_bins.hex",
@@ -307,7 +317,7 @@ def write_case(case, check=True):
     winners = centre_winners(case, words) if check else {}
     info = [case.samples, bins_count, bins_first,
             sum(1 << lane for lane in case.bins_lanes),
-            PATTERN, SYNC_LENGTH, THRESHOLD, len(case.packets), TAPS]
+            case.pattern, SYNC_LENGTH, THRESHOLD, len(case.packets), TAPS]
     assert len(info) == INFO_HEADER
     for number, packet in enumerate(case.packets):
         mask = sum(1 << b for b in packet.bins())
@@ -319,7 +329,7 @@ def write_case(case, check=True):
     # detections the model raises in each lane for each alignment, for the counter check
     for lane in range(LANES):
         i, q = words[lane]
-        found = detections(i, q, lane) if case.bins_lanes else {}
+        found = detections(i, q, lane, case.pattern) if case.bins_lanes else {}
         info += [len(found.get(phase, [])) for phase in range(PHASES)]
     write_hex(OUT / f"chip_{case.name}_info.hex", info, 8)
     print(f"{case.name}: {case.samples} samples a lane, {len(case.packets)} packets "
@@ -392,6 +402,46 @@ def cases():
     # that the queue never overflows, and a seventh a microsecond later
     burst = [Packet(centre(lane, k), 1.0) for lane in range(LANES) for k in (2, 14)]
     result.append(Case("burst", 48.0, burst + [Packet(centre(1, 8), 2.0)], seed=61))
+
+    # the same burst with an edge packet half a microsecond after the six, in the seventh entry
+    edge = [Packet(centre(lane, k), 1.0) for lane in range(LANES) for k in (2, 14)]
+    edge += [Packet(centre(1, 8), 2.0), Packet(centre(0, 8) + 1.0, 1.5)]
+    result.append(Case("edge", 48.0, edge, seed=61))
+
+    # packets one after the other on bins 7 and 6 of lane 0, each detected in bin 7 too, so that
+    # the detection count rests on many decisions of bin 7 taken near a zero phase step. Bin
+    # samples cover the first packets only, which align the lanes for the count.
+    tune = [Packet(centre(0, k), 1.0 + 34.0 * n, 30.0, payload=0) for n, k in enumerate((7, 6, 7, 6))]
+    tune += [Packet(centre(1, 9), 1.0, 30.0, payload=0), Packet(centre(2, 11), 1.0, 30.0, payload=0)]
+    result.append(Case("tune", 144.0, tune, bins_lanes=(0, 1, 2), bins_frames=120, seed=74))
+
+    # a packet on lane 0's lowest bin, whose alias stands 16 MHz up, and an edge packet in lane 1
+    # two bins above that alias, half a microsecond later
+    result.append(Case("alias", 44.0, [
+        Packet(centre(0, 0), 1.0, payload=0),
+        Packet(centre(1, 2) + 1.0, 1.5, payload=0),
+    ], seed=81))
+
+    # two packets a lane on one FFT beat, so that both pipes detect in the same cycle, in bins
+    # that the pipe boundary does not split
+    pairs = []
+    for round_index, ks in enumerate([(1, 4, 1), (1, 3, 1)]):
+        for lane in range(LANES):
+            k = ks[lane]
+            pairs += [Packet(centre(lane, k), 1.0 + 34.0 * round_index, 30.0, payload=0),
+                      Packet(centre(lane, k + 8), 1.0 + 34.0 * round_index, 30.0, payload=0)]
+    result.append(Case("pairs", 72.0, pairs, seed=91))
+
+    # two packets of lane 0 in bins 6 and 9 meet in bin 7 while both entries are open, with entries 1
+    # and 2 held by replays of other lanes so that the two take entries 0 and 3. The pattern differs
+    # from the sync word in one bit, so that no detection scores above 23 and magnitudes decide.
+    result.append(Case("bridge", 124.0, [
+        Packet(centre(1, 4), 1.0, payload=0),
+        Packet(centre(2, 4), 11.0, payload=0),
+        Packet(centre(1, 12), 11.0, payload=0),
+        Packet(centre(0, 6), 44.0, 40.0, payload=0, flags=FLAG_ANY),
+        Packet(centre(0, 9), 44.0, 34.0, payload=0, flags=FLAG_ANY),
+    ], seed=1, pattern=PATTERN ^ 0x20))
 
     # a packet every 10 us, each lane in turn
     bins = [[3, 9, 13], [5, 11, 1], [7, 14, 4]]
