@@ -2,7 +2,7 @@ CORE_FLOW := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 CORE_ROOT := $(abspath $(CORE_FLOW)/../..)
 include $(CORE_ROOT)/tools/tools.mk
 
-CORE_THREADS ?= 6
+CORE_THREADS ?= 8
 CORE_BUILD ?= $(CORE_ROOT)/build/core
 CORE_STAMPS = $(CORE_BUILD)/stamps
 CORE_SYNTH = $(CORE_BUILD)/synth
@@ -174,8 +174,9 @@ core-clocks-test: $(CORE_CLOCK_INPUT)
 # global route with timing repair on its parasitics, then antenna repair
 CORE_GRT_INPUTS = $(addprefix $(CORE_FLOW)/,config.mk layers.tcl tracks.tcl channels.tcl global_route_finish.tcl)
 CORE_ROUTE_INPUTS = $(CORE_FLOW)/config.mk
-CORE_ECO_INPUTS = $(CORE_FLOW)/config.mk $(CORE_FLOW)/eco.tcl
+CORE_ECO_INPUTS = $(CORE_FLOW)/config.mk $(CORE_FLOW)/eco.tcl $(CORE_FLOW)/scale_spef.py
 CORE_ECO_HOLD_MARGIN ?= 0.05
+CORE_ECO_SETUP_MARGIN ?= 0.1
 
 .PHONY: core-grt core-route core-gds core-views core-routed-image core-report-routed
 $(CORE_STAMPS)/grt.sum: FORCE
@@ -196,7 +197,7 @@ $(CORE_RESULTS)/5_2_route.odb: $(CORE_RESULTS)/5_1_grt.odb $(CORE_STAMPS)/route.
 	$(CORE_STAGE) do-5_2_route
 $(CORE_RESULTS)/5_route.odb: $(CORE_RESULTS)/5_2_route.odb $(CORE_STAMPS)/eco.sum
 	$(CORE_TIMING) DATABASE=$< SDC=$(CORE_RESULTS)/5_1_grt.sdc THREADS=$(CORE_THREADS) SPEF=$(CORE_RESULTS)/5_3_eco.spef \
-	  ECO_HOLD_MARGIN=$(CORE_ECO_HOLD_MARGIN) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	  ECO_HOLD_MARGIN=$(CORE_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(CORE_ECO_SETUP_MARGIN) SCALE_SPEF=$(CORE_FLOW)/scale_spef.py MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
 	  DRC_REPORT=$(CORE_WORK)/reports/ihp-sg13g2/crx_core/base/5_3_eco_drc.rpt FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
 	  DATABASE_OUT=$(CORE_RESULTS)/5_3_eco.odb $(LAYOUT) $(CORE_FLOW)/eco.tcl > $(CORE_LOGS)/5_3_eco.log 2>&1 \
 	  || { tail -20 $(CORE_LOGS)/5_3_eco.log; exit 1; }

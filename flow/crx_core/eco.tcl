@@ -8,12 +8,17 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# routed parasitics
+# routed parasitics, with each corner's capacitance as sign-off takes it
+proc read_corner_parasitics {} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::env(SPEF)
+  foreach {corner factor} {slow 1.12 fast 0.88} {
+    exec python3 $::env(SCALE_SPEF) $::env(SPEF) $::env(SPEF).$corner $factor
+    read_spef -corner $corner $::env(SPEF).$corner
+  }
+}
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(SPEF)
-read_spef -corner slow $::env(SPEF)
-read_spef -corner fast $::env(SPEF)
+read_corner_parasitics
 
 set setup_before [worst_slack -max -corner slow]
 set hold_before [worst_slack -min -corner fast]
@@ -29,9 +34,9 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }
 
-# Sign-off extracts the fast corner with 0.88 of the nominal capacitance,
-# which this extraction does not, so hold is aimed past zero by a margin.
 global_route -start_incremental
+repair_design -cap_margin 10 -slew_margin 10
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves
 detailed_placement
 
@@ -63,10 +68,7 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(SPEF)
-read_spef -corner slow $::env(SPEF)
-read_spef -corner fast $::env(SPEF)
+read_corner_parasitics
 utl::info FLW 963 [format "after: setup %.3f ns at slow, hold %.3f ns at fast" \
   [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
 write_db $::env(DATABASE_OUT)
