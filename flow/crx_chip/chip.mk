@@ -216,15 +216,19 @@ $(CHIP_BUILD)/crx_chip.gds: $(CHIP_BUILD)/crx_chip_final.def $(CHIP_BUILD)/sealr
 	$(CHIP_STAGE) CRX_CORE_GDS=$(CHIP_CORE_GDS) do-gds > $(CHIP_LOGS)/6_gds.log 2>&1 || { tail -20 $(CHIP_LOGS)/6_gds.log; exit 1; }
 	cp $(CHIP_RESULTS)/6_final.gds $@
 
-# Metal fill by the kit's own generator, Metal1 to TopMetal2, about six
-# minutes with crx_core merged. Its Activ and GatPoly step is left out, so
-# the density of those layers rests on the cells' own.
+# Metal fill by the kit's own generator, Metal1 to TopMetal2, leaves out
+# its Activ and GatPoly step, which takes far longer at this size. fill.py
+# then adds Activ and GatPoly tiles in the free area of the top cell and
+# Metal2 to Metal5 fill over crx_core, which the generator leaves empty.
 chip-fill: $(CHIP_BUILD)/crx_chip_filled.gds
-$(CHIP_BUILD)/crx_chip_filled.gds: $(CHIP_BUILD)/crx_chip.gds
+$(CHIP_BUILD)/crx_chip_filled.gds: $(CHIP_BUILD)/crx_chip.gds $(CHIP_FLOW)/fill.py
 	@mkdir -p $(CHIP_BUILD)/fill
 	cd $(CHIP_BUILD)/fill && $(CHIP_KLAYOUT) -r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/filler.py \
-	  -rd output_file=$(CHIP_BUILD)/fill/crx_chip_filled.gds -rd no_activ $< > $(CHIP_BUILD)/fill/filler.log 2>&1 \
+	  -rd output_file=$(CHIP_BUILD)/fill/crx_chip_kit_fill.gds -rd no_activ $< > $(CHIP_BUILD)/fill/filler.log 2>&1 \
 	  || { tail $(CHIP_BUILD)/fill/filler.log; exit 1; }
+	$(CHIP_KLAYOUT) -r $(CHIP_FLOW)/fill.py -rd input=$(CHIP_BUILD)/fill/crx_chip_kit_fill.gds \
+	  -rd output=$(CHIP_BUILD)/fill/crx_chip_filled.gds > $(CHIP_BUILD)/fill/fill.log 2>&1 \
+	  || { tail $(CHIP_BUILD)/fill/fill.log; exit 1; }
 	mv $(CHIP_BUILD)/fill/crx_chip_filled.gds $@
 
 # routed nets within Metal5, the ports apart: they stand on the bond pads,
