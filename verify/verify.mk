@@ -19,8 +19,8 @@ VERIFY_LIBERTY = $(VERIFY_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.l
   $(VERIFY_KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
   $(foreach macro,$(VERIFY_MACROS),$(VERIFY_KIT)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
 
-# scan shift: the level's stitched layout, the layouts of its blocks, and
-# how its pins are held while the chains shift
+# scan shift: the level's routed layout, the routed layouts of its blocks,
+# and how its pins are held while the chains shift
 SCAN_LEVEL ?= crx_core
 SCAN_BUILD = $(VERIFY_BUILD)/scan_$(SCAN_LEVEL)
 SCAN_PLATFORM_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
@@ -28,15 +28,15 @@ SCAN_CORE_LEFS = $(SCAN_PLATFORM_LEFS) $(foreach macro,$(VERIFY_MACROS),$(VERIFY
 SCAN_CORE_BUILD = $(if $(CORE_BUILD),$(CORE_BUILD),$(VERIFY_ROOT)/build/core)
 SCAN_CHIP_BUILD = $(if $(CHIP_BUILD),$(CHIP_BUILD),$(VERIFY_ROOT)/build/chip_flow)
 ifeq ($(SCAN_LEVEL),crx_chip)
-SCAN_DEF ?= $(SCAN_CHIP_BUILD)/crx_chip_placed.def
+SCAN_DEF ?= $(SCAN_CHIP_BUILD)/crx_chip_final.def
 SCAN_LEFS ?= $(SCAN_PLATFORM_LEFS) $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef \
   $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef $(SCAN_CHIP_BUILD)/core_views/crx_core.lef
-SCAN_BLOCK_DEF ?= $(SCAN_CORE_BUILD)/crx_core_placed.def
+SCAN_BLOCK_DEF ?= $(SCAN_CORE_BUILD)/flow/results/ihp-sg13g2/crx_core/base/6_final.def
 SCAN_CHAINS ?= 5
 SCAN_CLOCKS ?= core_clk adc_clk0 adc_clk1 adc_clk2 spi_clk
 SCAN_HOLDS ?= rst_n=1 test_mode=1 scan_en=1 spi_cs_n=1
 else
-SCAN_DEF ?= $(SCAN_CORE_BUILD)/crx_core_gpl.def
+SCAN_DEF ?= $(SCAN_CORE_BUILD)/flow/results/ihp-sg13g2/crx_core/base/6_final.def
 SCAN_LEFS ?= $(SCAN_CORE_LEFS)
 SCAN_BLOCK_DEF ?=
 SCAN_CHAINS ?= 4
