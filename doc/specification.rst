@@ -1690,9 +1690,10 @@ the vectors, the constraints and the layout scripts stay open.
 Measured results
 ================
 
-The figures below come from the signed-off database and the testbench runs,
-at the slow corner for setup and at the fast corner for hold. Each is taken
-from the run that measured it, and the targets are the specification's.
+The figures below come from the run that ``make signoff`` made from a clean
+checkout of commit f01873c, with the sign-off command's extraction, at the
+slow corner for setup and at the fast corner for hold. The targets are the
+specification's.
 
 .. list-table::
    :header-rows: 1
@@ -1703,43 +1704,43 @@ from the run that measured it, and the targets are the specification's.
      - measured
    * - replay speed, workload run
      - at least 2.0
-     - not yet run
+     - 2.05
    * - idle over full-load standard-cell power
      - at most 15%
-     - not yet run
+     - 8.9%
    * - core_clk WNS, slow corner
      - at least 0
-     - not yet run
+     - +0.754 ns (crx_core), +0.760 ns flat
    * - hold WNS, fast corner
      - at least 0
-     - not yet run
+     - +0.065 ns (crx_core), +0.087 ns (crx_chip)
    * - ADC capture slack per lane, both corners
      - at least 0
-     - not yet run
+     - setup 1.39 ns, hold 1.16 ns at worst
    * - ADC data spread per lane
      - at most 0.8 ns
-     - not yet run
+     - 0.69 to 0.70 ns
    * - ADC tree insertion and skew
      - at most 3.5 ns and 0.5 ns
-     - not yet run
+     - 2.38 ns and 0.14 ns at worst
    * - core tree insertion and skew
      - at most 3.5 ns and 0.7 ns
-     - not yet run
+     - 3.19 ns and 0.39 ns
    * - host port output delay spread
      - at most 1.0 ns
-     - not yet run
+     - 0.68 ns
    * - utilization, flat
      - 53%
-     - not yet run
+     - 54.2% (missed)
    * - static IR drop, crx_core and crx_chip
      - at most 1.5% each
-     - not yet run
+     - 0.03% and 0.72%
    * - scan chains shifted in simulation, both levels
      - all chains
-     - not yet run
+     - 4 and 5 chains, no wrong bit
    * - outputs unknown after reset, four-state simulation
      - none
-     - not yet run
+     - none, on the RTL and on the routed netlists
    * - standard cells, crx_core and crx_chip
      - about 32,000 in all
-     - not yet run
+     - 36,888 and 2,911 after synthesis
