@@ -72,6 +72,16 @@ its TopMetal2 straps. Inside crx_core, Metal5 straps over the SRAMs reach their
 Metal4 supply pins. The 3% static drop limit is shared as 1.5% inside crx_core
 and 1.5% in crx_chip.
 
+Layout data
+===========
+
+crx_core's GDS holds no metal fill. Its via cells carry the block's name
+(crx_core_VIA_*) so that no merge at a level above can take another layout's
+cells of the same name for them. crx_chip's fill lies in its own top cell:
+the kit's metal fill, Activ and GatPoly tiles in the free area, and Metal2 to
+Metal5 tiles over crx_core that keep 0.45 um from the block's metal. The
+block's timing views do not include that floating metal.
+
 Known limits
 ============
 
