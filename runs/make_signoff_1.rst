@@ -66,9 +66,14 @@ crx_chip::
    SIGNOFF FAIL crx_chip (not signed off): 27 passed; failed: drc; open: routing
 
 The lock check printed N/A in the clone, which has no folder of locked files beside it. The record
-check printed N/A, since the run wrote runs/signoff.csv. The rows of crx_chip's drc and gatesim have
-been removed from signoff/pending since, so the verdict of crx_chip on the same layout is OPEN on the
-routing tool row alone.
+check printed N/A, since the run wrote runs/signoff.csv. The rows of crx_chip's drc and gatesim were
+then removed from signoff/pending, and a whole run of crx_chip on the same layouts in the same clone,
+moved to 1b8f56e, ended as follows::
+
+   PASS  drc          3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  record       22 of 22 items passed
+   SIGNOFF OPEN crx_chip (not signed off): 29 passed; open: routing; not applicable: lock, frozen, rebuilt, faults
 
 Not run or open
 ---------------

@@ -59,3 +59,4 @@ core_signoff_2,crx_core,sign-off,0.334,0.000,0.098,,0,804042,,2026-12-21 12:37,0
 chip_signoff_1,crx_chip,sign-off,0.837,0.000,0.095,,density,94773,,2026-12-21 13:27,0e42081,"whole sign-off: slack, lvs, bench, coverage, mutants, power and ir pass; crossings, routing top_layer, equiv and rtl ([[inserted]] missing), gatesim (random starts) and drc density fail (runs/chip_signoff_1.rst)"
 make_signoff_1,crx_core,sign-off,0.754,0.000,0.065,,0,806660,,2026-12-21 15:23,f01873c,"make signoff from a clean checkout: SIGNOFF PASS; mutants 26 of 30, coverage 99.7/99.0%, IR 0.03%, 67.5 mW (runs/make_signoff_1.rst)"
 make_signoff_1,crx_chip,sign-off,1.417,0.000,0.087,,0,97473,,2026-12-21 15:59,f01873c,"make signoff from a clean checkout: 27 checks pass, density included; routing top_layer open as a tool row; the unused drc and gatesim rows then removed; flat timing, scan, reset check and chip figures pass; flat utilization 54.2% (runs/make_signoff_1.rst)"
+chip_signoff_2,crx_chip,sign-off,1.417,0.000,0.087,,0,97473,,2026-12-21 16:40,1b8f56e,"whole sign-off on the layouts of make_signoff_1 with the unused pending rows removed: SIGNOFF OPEN, 29 passed, routing top_layer open on its tool row; record passes"

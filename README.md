@@ -46,8 +46,9 @@ figures come from `make signoff` on a clean checkout of f01873c (runs/make_signo
 
 crx_core is signed off: the sign-off command ends in SIGNOFF PASS on the layout of f01873c, built by
 `make signoff` from a clean checkout. crx_chip is not: on the same run it ended in FAIL only on two
-pending rows under which nothing failed any more (drc and gatesim), which were then removed, and its
-routing check stays open on a tool row. What fails is in signoff/pending, each row with its figure and cause. The
+pending rows under which nothing failed any more (drc and gatesim), which were then removed, and a
+whole run on the same layouts at 1b8f56e ends in SIGNOFF OPEN (29 checks pass, the record check
+included), open only on the routing check's tool row. What fails is in signoff/pending, each row with its figure and cause. The
 RTL is frozen (Euporie-CRX Specification, section RTL freeze): a change to rtl/ needs a reason from a
 report, a review or a failing test, written in its commit.
 
