@@ -4,6 +4,7 @@ include $(ROOT)/flow/crx_core/core.mk
 include $(ROOT)/flow/crx_chip/chip.mk
 include $(ROOT)/verify/verify.mk
 include $(ROOT)/model/murphi/model.mk
+include $(ROOT)/flow/views.mk
 
 .PHONY: ci test units model-checks bench docs signoff-rtl signoff-rtl-core early \
   place signoff signoff-core signoff-chip scan-sim-chip flat-utilization
