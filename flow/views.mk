@@ -47,7 +47,7 @@ views_set = $(addprefix $(1)/$(2),.gds .lef .v .pg.v $(foreach corner,$(VIEWS_CO
   $(foreach mode,$(VIEWS_MODES),_$(mode).sdc))
 VIEWS_STAMP = python3 $(VIEWS_FLOW)/stamp.py
 
-.PHONY: views
+.PHONY: views views-check views-check-test
 
 views: $(call views_set,$(VIEWS_CORE),crx_core) $(call views_set,$(VIEWS_CHIP),crx_chip)
 	@cd $(VIEWS_OUT) && ls -l crx_core crx_chip | awk 'NF > 5 {print "VIEW", $$5, $$9}'
@@ -124,3 +124,16 @@ $(eval $(call views_sdc,crx_core,func,$(CORE_ROOT)/constraints/crx_core.sdc,CORE
 $(eval $(call views_sdc,crx_core,shift,$(CORE_ROOT)/constraints/crx_core_shift.sdc,CORE,$(VIEWS_CORE_RESULTS)))
 $(eval $(call views_sdc,crx_chip,func,$(CHIP_SDC),CHIP,$(VIEWS_CHIP_RESULTS)))
 $(eval $(call views_sdc,crx_chip,shift,$(CHIP_ROOT)/constraints/crx_chip_shift.sdc,CHIP,$(VIEWS_CHIP_RESULTS)))
+
+# each view read back, the SDC by the timer on the netlist view
+VIEWS_CHECK = $(VIEWS_PYTHON) $(VIEWS_FLOW)/check_views.py --lyp $(VIEWS_LYP) --router "$(LAYOUT)"
+VIEWS_CHECK_CORE = $(VIEWS_CHECK) --top crx_core --def $(VIEWS_CORE_RESULTS)/6_final.def --libs "$(VIEWS_CORE_LIBS_typ)"
+VIEWS_CHECK_CHIP = $(VIEWS_CHECK) --top crx_chip --def $(VIEWS_CHIP_DEF) --libs "$(VIEWS_CHIP_LIBS_typ)" \
+  --filled --sealed --block crx_core
+views-check: views
+	$(VIEWS_CHECK_CORE) $(VIEWS_CORE)
+	$(VIEWS_CHECK_CHIP) $(VIEWS_CHIP)
+
+# the check must fail on each damaged copy of a view
+views-check-test: views
+	$(VIEWS_PYTHON) $(VIEWS_FLOW)/test_check_views.py --work $(VIEWS_WORK)/test -- $(VIEWS_CHECK_CHIP) $(VIEWS_CHIP)
