@@ -45,11 +45,12 @@ docs:
 
 place: core-place chip-place
 
-# every level from the sources to GDS, the sign-off command on each, then the project's own scripts;
+# every level from the sources to GDS and its hand-off views, the sign-off command on each (which
+# compares the committed views with the built ones), then the project's own scripts;
 # each step runs even when an earlier one fails, and the last line counts them.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 signoff:
-	$(ROOT)/scripts/run_steps.sh core-gds core-views core-equivalence-routed core-clocks chip-gds chip-fill \
+	$(ROOT)/scripts/run_steps.sh core-gds core-views core-equivalence-routed core-clocks chip-gds chip-fill views \
 	  signoff-core signoff-chip flat-timing power chip-clocks chip-signal-layers scan-sim scan-sim-chip xcheck xcheck-netlist flat-utilization
 
 signoff-core:

@@ -20,6 +20,9 @@ VIEWS_CHIP_DEF = $(CHIP_BUILD)/crx_chip_final.def
 VIEWS_CHIP_GDS = $(CHIP_BUILD)/crx_chip_filled.gds
 endif
 
+# VIEWS_CONSTRAINTS=DIR reads the constraints from a copy, such as a commit's
+VIEWS_CONSTRAINTS ?= $(VIEWS_ROOT)/constraints
+
 VIEWS_CORNERS = slow typ fast
 VIEWS_MODES = func shift
 VIEWS_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
@@ -47,7 +50,7 @@ views_set = $(addprefix $(1)/$(2),.gds .lef .v .pg.v $(foreach corner,$(VIEWS_CO
   $(foreach mode,$(VIEWS_MODES),_$(mode).sdc))
 VIEWS_STAMP = python3 $(VIEWS_FLOW)/stamp.py
 
-.PHONY: views views-check views-check-test
+.PHONY: views views-check views-check-test views-commit
 
 views: $(call views_set,$(VIEWS_CORE),crx_core) $(call views_set,$(VIEWS_CHIP),crx_chip)
 	@cd $(VIEWS_OUT) && ls -l crx_core crx_chip | awk 'NF > 5 {print "VIEW", $$5, $$9}'
@@ -100,8 +103,8 @@ $(VIEWS_CORE)/crx_core_%.lib: $(VIEWS_CORE_VIEWS)/crx_core.lef $(VIEWS_FLOW)/sta
 # crx_chip's timing view at each corner in a session of its own, on that
 # corner's parasitics; the abstract comes with the slow one
 $(VIEWS_WORK)/crx_chip/crx_chip_%.lib: $(VIEWS_CHIP)/crx_chip_%.spef $(VIEWS_CHIP_DEF) $(VIEWS_CORE_VIEWS)/crx_core.lef \
-  $(VIEWS_FLOW)/liberty.tcl $(CHIP_SDC)
-	cd $(@D) && env VIEW_LIBS="$(VIEWS_CHIP_LIBS_$*)" DATABASE=$(VIEWS_CHIP_RESULTS)/6_final.odb VIEW_SDC=$(CHIP_SDC) \
+  $(VIEWS_FLOW)/liberty.tcl $(VIEWS_CONSTRAINTS)/crx_chip.sdc
+	cd $(@D) && env VIEW_LIBS="$(VIEWS_CHIP_LIBS_$*)" DATABASE=$(VIEWS_CHIP_RESULTS)/6_final.odb VIEW_SDC=$(VIEWS_CONSTRAINTS)/crx_chip.sdc \
 	  VIEW_SPEF=$< VIEW_TOP=crx_chip VIEW_CORNER=$* VIEW_LIB=$@ $(if $(filter slow,$*),VIEW_LEF=crx_chip.lef) \
 	  $(LAYOUT) $(VIEWS_FLOW)/liberty.tcl > liberty_$*.log 2>&1 || { tail -20 liberty_$*.log; exit 1; }
 .PRECIOUS: $(VIEWS_WORK)/crx_chip/crx_chip_%.lib
@@ -120,10 +123,10 @@ $(VIEWS_WORK)/$(1)/$(1)_$(2).sdc: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)
 $(VIEWS_OUT)/$(1)/$(1)_$(2).sdc: $(VIEWS_WORK)/$(1)/$(1)_$(2).sdc $(VIEWS_FLOW)/stamp.py
 	$(VIEWS_STAMP) $$< $$@ "$(1) in $(2) mode, constraints/$(notdir $(3)) as read on the routed layout and written by flow/views/sdc.tcl (make views)"
 endef
-$(eval $(call views_sdc,crx_core,func,$(CORE_ROOT)/constraints/crx_core.sdc,CORE,$(VIEWS_CORE_RESULTS)))
-$(eval $(call views_sdc,crx_core,shift,$(CORE_ROOT)/constraints/crx_core_shift.sdc,CORE,$(VIEWS_CORE_RESULTS)))
-$(eval $(call views_sdc,crx_chip,func,$(CHIP_SDC),CHIP,$(VIEWS_CHIP_RESULTS)))
-$(eval $(call views_sdc,crx_chip,shift,$(CHIP_ROOT)/constraints/crx_chip_shift.sdc,CHIP,$(VIEWS_CHIP_RESULTS)))
+$(eval $(call views_sdc,crx_core,func,$(VIEWS_CONSTRAINTS)/crx_core.sdc,CORE,$(VIEWS_CORE_RESULTS)))
+$(eval $(call views_sdc,crx_core,shift,$(VIEWS_CONSTRAINTS)/crx_core_shift.sdc,CORE,$(VIEWS_CORE_RESULTS)))
+$(eval $(call views_sdc,crx_chip,func,$(VIEWS_CONSTRAINTS)/crx_chip.sdc,CHIP,$(VIEWS_CHIP_RESULTS)))
+$(eval $(call views_sdc,crx_chip,shift,$(VIEWS_CONSTRAINTS)/crx_chip_shift.sdc,CHIP,$(VIEWS_CHIP_RESULTS)))
 
 # each view read back, the SDC by the timer on the netlist view
 VIEWS_CHECK = $(VIEWS_PYTHON) $(VIEWS_FLOW)/check_views.py --lyp $(VIEWS_LYP) --router "$(LAYOUT)"
@@ -137,3 +140,12 @@ views-check: views
 # the check must fail on each damaged copy of a view
 views-check-test: views
 	$(VIEWS_PYTHON) $(VIEWS_FLOW)/test_check_views.py --work $(VIEWS_WORK)/test -- $(VIEWS_CHECK_CHIP) $(VIEWS_CHIP)
+
+# the text views that integration reads, committed under views/
+VIEWS_COMMITTED = $(VIEWS_ROOT)/views
+views-commit: views-check
+	@mkdir -p $(VIEWS_COMMITTED)/crx_core $(VIEWS_COMMITTED)/crx_chip
+	cp $(addprefix $(VIEWS_CORE)/crx_core,.lef $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib) $(foreach mode,$(VIEWS_MODES),_$(mode).sdc)) \
+	  $(VIEWS_COMMITTED)/crx_core/
+	cp $(addprefix $(VIEWS_CHIP)/crx_chip,.lef $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib) $(foreach mode,$(VIEWS_MODES),_$(mode).sdc)) \
+	  $(VIEWS_COMMITTED)/crx_chip/
