@@ -104,3 +104,16 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 [platform]
 lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
 gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
+
+# the hand-off text views, committed by make views-commit
+[[rebuilt]]
+committed = "views/crx_chip/*.lef"
+built = "build/views/crx_chip/*.lef"
+
+[[rebuilt]]
+committed = "views/crx_chip/*.lib"
+built = "build/views/crx_chip/*.lib"
+
+[[rebuilt]]
+committed = "views/crx_chip/*.sdc"
+built = "build/views/crx_chip/*.sdc"

@@ -72,3 +72,16 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 [[retimed]]
 registers = ["u_playback.*", "u_regs.*"]
 reason = "synthesis uses invariants of the states reachable from reset in the arbiter, the replay slots and the register file's read data and counter increments; sequential equivalence of the routed netlist with the RTL from reset is proved by the project's equivalence job"
+
+# the hand-off text views, committed by make views-commit
+[[rebuilt]]
+committed = "views/crx_core/*.lef"
+built = "build/views/crx_core/*.lef"
+
+[[rebuilt]]
+committed = "views/crx_core/*.lib"
+built = "build/views/crx_core/*.lib"
+
+[[rebuilt]]
+committed = "views/crx_core/*.sdc"
+built = "build/views/crx_core/*.sdc"
