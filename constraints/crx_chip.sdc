@@ -109,18 +109,18 @@ set_output_delay -clock host_clk_out -min -2.0 -clock_fall -add_delay $host_data
 set_false_path -hold -from [get_cells u_clk_rst.host_run*] -to $host_data
 
 # spi
-# spi_miso launches on the falling edge, so 15 ns remain to the host's
-# rising edge.
-set_input_delay -clock spi_clk -max 45.0 [get_ports {spi_mosi spi_cs_n}]
-set_input_delay -clock spi_clk -min 0.0 -add_delay [get_ports {spi_mosi spi_cs_n}]
+# In mode 0 the host shifts spi_mosi out on the falling edge of spi_clk and
+# drops spi_cs_n while spi_clk idles low, half a period before the first
+# rising edge. Both therefore count from the falling edge and reach the
+# rising-edge capture 5 ns before it. spi_cs_n releases the falling-edge
+# spi_miso register one whole period ahead of its first edge, which the
+# default edge pairing checks. spi_miso launches on the falling edge, so
+# 15 ns remain to the host's rising edge.
+set spi_inputs [get_ports {spi_mosi spi_cs_n}]
+set_input_delay -clock spi_clk -clock_fall -max 45.0 $spi_inputs
+set_input_delay -clock spi_clk -clock_fall -min 0.0 -add_delay $spi_inputs
 set_output_delay -clock spi_clk -max 35.0 [get_ports spi_miso]
 set_output_delay -clock spi_clk -min 0.0 -add_delay [get_ports spi_miso]
-
-# spi_cs_n changes only while spi_clk idles low, and the falling-edge
-# spi_miso register sees its first edge half a period after the first rising
-# one, so its reset release is checked at the second falling edge.
-set_multicycle_path -setup 2 -from [get_ports spi_cs_n] -fall_to [get_clocks spi_clk]
-set_multicycle_path -hold 1 -from [get_ports spi_cs_n] -fall_to [get_clocks spi_clk]
 
 # scan ports
 # In functional mode the scan inputs reach only the unselected arm of each

@@ -72,13 +72,13 @@ load.
      - in
      - sg13g2_IOPadIn
      - spi_clk
-     - input delay 0 to 45 ns after the rising edge
+     - input delay 0 to 45 ns after the falling edge
    * - spi_mosi
      - south
      - in
      - sg13g2_IOPadIn
      - spi_clk
-     - input delay 0 to 45 ns after the rising edge
+     - input delay 0 to 45 ns after the falling edge
    * - spi_miso
      - south
      - out
@@ -233,6 +233,13 @@ The SPI slave uses mode 0. spi_clk idles low, spi_mosi and spi_cs_n are
 sampled on the rising edge of spi_clk, and spi_miso changes on the falling
 edge. A frame starts when spi_cs_n falls and carries bits most significant
 first.
+
+The host shifts spi_mosi out on the falling edge of spi_clk, and the pin may
+change up to 45 ns after that edge. spi_cs_n falls while spi_clk idles low,
+half a period before the first rising edge, and is held to the same 45 ns
+after the falling edge that this half period starts from. Both inputs
+therefore reach the pin at least 5 ns before the rising edge that samples
+them at 10 MHz.
 
 .. list-table:: SPI frame
    :header-rows: 1

@@ -55,7 +55,7 @@ reason = "SPI holding registers, stable from before the request or acknowledge t
 scheme = "other"
 from = ["u_spi.shift_release", "rst_n"]
 to = ["u_spi.bit_count", "u_spi.shift_in", "u_spi.shift_out", "u_spi.spi_miso"]
-reason = "the SPI shift logic is reset while spi_cs_n is high and released as spi_cs_n falls, half an SPI clock period before the first spi_clk edge; shift_release lifts that reset for one core_clk cycle after reset, while spi_cs_n is high and spi_clk idle"
+reason = "the SPI shift logic is reset while spi_cs_n is high and released as spi_cs_n falls while spi_clk idles low; that release is timed as an input of the falling edge of spi_clk, at least 5 ns ahead of the first rising edge and a whole period ahead of the first falling one; shift_release lifts the reset for one core_clk cycle after reset, while spi_cs_n is high and spi_clk idle"
 
 [[crossing]]
 scheme = "other"

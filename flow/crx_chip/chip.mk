@@ -57,7 +57,7 @@ CHIP_ROUTE_INPUTS = $(CHIP_FLOW)/route.mk
 CHIP_FINISH_INPUTS = $(addprefix $(CHIP_FLOW)/,finish.mk final.tcl extract.tcl) $(CHIP_TOOLS_DIR)/chip_layout.mk
 
 .PHONY: chip-views chip-synth chip-floorplan chip-place chip-report chip-image chip-early FORCE \
-  chip-cts chip-grt chip-route chip-final chip-gds chip-clocks chip-routed-image chip-stage-figures \
+  chip-cts chip-grt chip-route chip-final chip-gds chip-clocks chip-routed-image chip-stage-figures chip-spi-timing \
   chip-figures-test chip-fill chip-density
 
 $(CHIP_STAMPS)/views.sum: FORCE
@@ -264,6 +264,23 @@ chip-clocks:
 	    PLATFORM_DIR=$(CHIP_PLATFORM) EXTRACT_ARGS="$(CHIP_EXTRACT_ARGS)" \
 	    $(LAYOUT) $(CHIP_FLOW)/clock_figures.tcl > $(CHIP_BUILD)/clocks_$$corner.txt 2>&1 || status=1; \
 	  grep "^PARASITICS\|^FIGURE\|^FAIL" $(CHIP_BUILD)/clocks_$$corner.txt || tail -5 $(CHIP_BUILD)/clocks_$$corner.txt; \
+	done; exit $$status
+
+# capture slack of spi_mosi and spi_cs_n at each corner, one session a
+# corner, into CHIP_SPI_OUT
+CHIP_SPI_OUT ?= $(CHIP_BUILD)/spi
+chip-spi-timing:
+	@mkdir -p $(CHIP_SPI_OUT)
+	@status=0; for corner in slow fast; do \
+	  case $$corner in \
+	    slow) libs="$(CHIP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(CHIP_IO)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib $(CHIP_VIEWS)/crx_core_slow.lib" ;; \
+	    fast) libs="$(CHIP_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(CHIP_IO)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib $(CHIP_VIEWS)/crx_core_fast.lib" ;; \
+	  esac; \
+	  spef=$(if $(filter spef,$(CHIP_FIGURES_PARASITICS)),$(CHIP_FIGURES_SPEF),$(CHIP_SPI_OUT)/spi_$$corner.spef); \
+	  env FIGURE_LIBS="$$libs" DATABASE=$(CHIP_FIGURES_DB) SDC=$(CHIP_SDC) CORNER=$$corner \
+	    PARASITICS=$(CHIP_FIGURES_PARASITICS) SPEF=$$spef PLATFORM_DIR=$(CHIP_PLATFORM) EXTRACT_ARGS="$(CHIP_EXTRACT_ARGS)" \
+	    $(LAYOUT) $(CHIP_FLOW)/spi_timing.tcl > $(CHIP_SPI_OUT)/spi_$$corner.txt 2>&1 || status=1; \
+	  grep "^PARASITICS\|^SPI \|^FAIL" $(CHIP_SPI_OUT)/spi_$$corner.txt || tail -5 $(CHIP_SPI_OUT)/spi_$$corner.txt; \
 	done; exit $$status
 
 # worst slack of both modes at both corners, and the chip's cell area
