@@ -149,3 +149,14 @@ views-commit: views-check
 	  $(VIEWS_COMMITTED)/crx_core/
 	cp $(addprefix $(VIEWS_CHIP)/crx_chip,.lef $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib) $(foreach mode,$(VIEWS_MODES),_$(mode).sdc)) \
 	  $(VIEWS_COMMITTED)/crx_chip/
+
+# pad order of the routed chip, held to the interface's pin list
+PAD_ORDER = $(VIEWS_ROOT)/doc/pad_order.rst
+.PHONY: pad-order pad-order-check
+pad-order: $(VIEWS_CHIP_DEF)
+	python3 $(CHIP_FLOW)/pad_order.py $< -o $(PAD_ORDER)
+
+# the check fails on swapped, missing and misplaced pads
+pad-order-check: $(VIEWS_CHIP_DEF)
+	python3 $(CHIP_FLOW)/check_pad_order.py $(PAD_ORDER) --interface $(VIEWS_ROOT)/doc/interface.rst --def $<
+	python3 $(CHIP_FLOW)/test_pad_order.py $(PAD_ORDER) $(VIEWS_ROOT)/doc/interface.rst $<
