@@ -416,7 +416,7 @@ def main():
     except Damaged as fault:
         print(f"FAIL {fault}")
         return 1
-    except (OSError, ValueError, KeyError, AttributeError, subprocess.TimeoutExpired) as fault:
+    except (OSError, ValueError, KeyError, IndexError, AttributeError, ImportError, subprocess.TimeoutExpired) as fault:
         print(f"FAIL {top}: the check could not run: {fault!r}")
         return 1
     print(f"PASS {top}: {len(expected)} views")
