@@ -1,11 +1,11 @@
 # The strips beside the macro rows and the central channels between them
 # hold no cell pins, so they need none of the room that the layer
-# adjustments keep for pin access. The layers therefore keep a small
-# adjustment everywhere, and the logic bands between the macro rows get
-# the full one, but for the column below and above the channels, where
-# the wiring across the rows fans out.
+# adjustments keep for pin access, and the router counts their real tracks.
+# The logic bands between the macro rows keep a full adjustment, but for the
+# column below and above the channels, where the wiring across the rows fans
+# out.
 foreach layer {Metal2 Metal3 Metal4 Metal5} {
-  set_global_routing_layer_adjustment $layer 0.05
+  set_global_routing_layer_adjustment $layer 0.0
 }
 
 set block [ord::get_db_block]

@@ -32,7 +32,7 @@ define core_stamp
 endef
 
 CORE_SYNTH_INPUTS = $(addprefix $(CORE_ROOT)/,$(CORE_RTL)) $(CORE_SDC) $(TOOLS_DIR)/synth.tcl
-CORE_FLOORPLAN_INPUTS = $(addprefix $(CORE_FLOW)/,config.mk macros.tcl floorplan.tcl rows.tcl pdn.tcl scan_replace.tcl tracks.tcl layers.tcl)
+CORE_FLOORPLAN_INPUTS = $(addprefix $(CORE_FLOW)/,config.mk macros.tcl floorplan.tcl bands.tcl rows.tcl pdn.tcl scan_replace.tcl tracks.tcl layers.tcl)
 CORE_GPL_INPUTS = $(addprefix $(CORE_FLOW)/,config.mk macros.tcl pins.tcl scan_stitch.tcl read_registers.tcl global_place_skip_io.tcl)
 CORE_PLACE_INPUTS = $(addprefix $(CORE_FLOW)/,config.mk place_repair.tcl)
 
@@ -177,6 +177,14 @@ CORE_ROUTE_INPUTS = $(CORE_FLOW)/config.mk
 CORE_ECO_INPUTS = $(CORE_FLOW)/config.mk $(CORE_FLOW)/eco.tcl $(CORE_FLOW)/scale_spef.py
 CORE_ECO_HOLD_MARGIN ?= 0.05
 CORE_ECO_SETUP_MARGIN ?= 0.1
+
+# nets with pins both above and below the stacked ring rows, by unit and bus,
+# on the placed database
+.PHONY: core-crossings
+core-crossings: $(CORE_RESULTS)/3_place.odb
+	DATABASE=$< $(LAYOUT) $(CORE_FLOW)/crossings.tcl > $(CORE_BUILD)/crossings.txt 2>&1 \
+	  || { tail -20 $(CORE_BUILD)/crossings.txt; exit 1; }
+	grep "^CROSSING\|^BUS" $(CORE_BUILD)/crossings.txt
 
 .PHONY: core-grt core-route core-gds core-views core-routed-image core-report-routed
 $(CORE_STAMPS)/grt.sum: FORCE

@@ -81,3 +81,6 @@ dict for {y0 sides} $channels {
 proc rtl_macro_placer {args} {
   utl::info FLW 903 "macros placed by the floorplan script"
 }
+
+# band A holds the read side of rings 0 to 3 alone
+source [file join [file dirname [info script]] bands.tcl]
