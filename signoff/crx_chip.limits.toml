@@ -123,3 +123,11 @@ load_ff = 10000
 [[goal]]
 figure = "bench_replay_speed"
 min = 2.0
+
+# The die of a square core at 53% utilization, computed flat: the standard
+# cells of both levels and the ten SRAMs (1.757 mm2 at the first full pass)
+# need a core of 3.315 mm2, 1.821 mm a side, and the pad ring adds 0.35 mm on
+# each side, so the die is at most 2.522 mm a side.
+[[goal]]
+figure = "die_area_um2"
+max = 6.36e6
