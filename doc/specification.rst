@@ -460,27 +460,28 @@ Floorplan area and die size
      - 0.853 mm2
    * - standard cells after scan, clock trees and repair (estimate)
      - 0.77 to 0.90 mm2
+   * - standard cells and macros, flat, at the first full pass
+     - 1.757 mm2
    * - square core at 53% utilization
-     - 3.06 to 3.31 mm2, 1.75 to 1.82 mm a side
+     - 3.315 mm2, 1.821 mm a side
    * - core as built
-     - 1.800 mm a side
-   * - pad ring on each side (bond pads 140 um, pad cells 180 um)
-     - 0.32 mm
+     - 1820.16 x 1821.96 um
+   * - pad ring on each side (bond pads 140 um, pad cells 180 um, and room)
+     - 0.35 mm
    * - die
-     - 2.5 mm a side
-   * - room for the core inside the pad ring
-     - 1.86 mm a side
+     - 2.52 mm a side, 6.35 mm2 (at most 6.36 mm2)
    * - pads on a side, 80 um each with at least 1 um between them
-     - 22, (2500 - 2 x 320 - 1) / 81 = 22.9
+     - 23, (2520 - 2 x 320 - 1) / 81 = 23.2
 
 The macro area is two 784.48 x 64.36 um window macros, two 702.83 x 136.97
 um state macros and six 784.48 x 118.78 um ring macros. Utilization is
 computed flat, as all standard cells of both levels (without fill, decap and
-tap cells) plus the macros, over the chip's core area. The core is built at
-1.800 mm, the top of the range, because at 1.780 mm the west and east
-channels beside crx_core were only 40 um wide and the lane FIFO read paths
-in the west channel missed timing by 0.72 ns after repair. The west side
-holds 22 pads and is full.
+tap cells) plus the macros, over the chip's core area, and must lie within
+0.5 percentage points of 53%, because the cell area moves by a few tenths of
+a percent with each repair. The core is sized from the first full pass,
+whose cells and macros came to 1.757 mm2, so a square core of 53% is 1.821
+mm a side; it is built as 3792 sites by 482 rows. The west side holds 22
+pads.
 
 Bins and frequencies
 ====================
@@ -1415,14 +1416,21 @@ pins, and 1.5% in crx_chip, fed at the pads.
 Floorplan
 =========
 
-The die is 2.5 mm square with a core of 1780.32 x 1780.38 um. crx_core, about
-1.70 x 1.64 mm, is placed unrotated in the middle of the core with a halo of
-4 um. The channels around it are 40.32 um wide on the west, 64.26 um on the
-south, 39.84 um on the east and 68.04 um on the north. crx_core is snapped to
-the site and row grid so that its Metal2 and Metal3 pins stay on the tracks.
+The die is 2.52 mm square with a core of 1820.16 x 1821.96 um. crx_core,
+1700.16 x 1648.08 um, is placed unrotated in the middle of the core with a
+halo of 4 um. The channels around it are 60.00 um wide on the west and east,
+83.16 um on the south and 90.72 um on the north. crx_core is snapped to the
+site and row grid so that its Metal2 and Metal3 pins stay on the tracks.
 Each unit of crx_chip has a placement region in the channel beside its pads:
 lanes 0 and 1 on the west, lane 2 and the SPI slave on the south, the host
 transmitter on the east, and the clock, reset and test logic on the north.
+
+The 40 um that the 53% core adds over a 1.780 mm one go to the chip's
+channels beside crx_core, not to crx_core's outline. At 1.780 mm the west
+and east channels were 40 um wide and the lane FIFO read paths in the west
+channel missed timing by 0.72 ns after repair; at 60 um they hold the lane
+logic with room. crx_core's global route was cured within its own outline
+(see band A below), so its outline is unchanged.
 
 The chip grid has rings on TopMetal1 and TopMetal2 joined to the VDD and VSS
 pads, Metal1 rails, and straps of 6 um at a pitch of 60 um, vertical on
@@ -1448,6 +1456,16 @@ channel of 263.8 um. Each macro has a halo of 10 um, and the standard-cell
 rows stop 1 um further from it so that each Metal1 rail next to a halo gets a
 via stack.
 
+Every vertical wire between band A and the bands below must pass the
+central channel of the stacked ring rows or the 15.36 um strips at the
+partition's edges. Band A is therefore a placement region for the read side
+of rings 0 to 3 and the logic most tied to it, and no other cell may be
+placed there. A strip of 20 um across its middle stays outside the region
+for the clock and repair buffers of its registers. Left free, the placer
+spread the framer, part of detection pipe 1 and the FFT's output into band
+A, and 381 nets crossed the stacked rows; with the region 272 cross, nearly
+all of them the rings' write words, read samples and addresses.
+
 .. list-table:: Rows of crx_core from the north edge, as placed
    :header-rows: 1
    :widths: 18 62 14
@@ -1459,7 +1477,7 @@ via stack.
      - ring macros 0 and 1, R0, pins down
      - 118.78
    * - band A
-     - ring ports of rings 0 to 3
+     - read side of rings 0 to 3, a placement region
      - 176.64
    * - rows 2 and 3
      - ring macros 2 and 3 (MX, pins up) back to back with ring macros 4 and
@@ -1657,6 +1675,19 @@ it belongs to.
    * - host
      - idle words after reset and between records, records of 64 and 36
        samples, all words bit-exact, none lost or repeated.
+   * - test_mode
+     - every register and counter away from its reset value and capture on,
+       then test_mode entered and left with rst_n high. All registers read
+       back unchanged and capture stays active, because in test_mode every
+       reset follows rst_n.
+   * - lane_clear
+     - all lanes silent with an all-ones pattern of length 8 and a threshold
+       of 8, so that every bin raises edge detections. In each of 34 trials
+       lane 2 is reset while lanes 0 and 1 are held in reset, so that its
+       state words are cleared behind theirs after they are released, while
+       its beats already run. The start moves by 9.7 ns from trial to trial.
+       The two pipes take the same beats, so the four counters must grow by
+       an even number in every trial.
 
 A copy of the testbench with a fault injected (one host word dropped or
 repeated, Q paired with the wrong I) fails.

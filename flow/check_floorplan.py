@@ -152,6 +152,8 @@ def main():
     parser.add_argument("--chip-def", help="the placed crx_chip, for utilization counted flat")
     parser.add_argument("--util-max", type=float, default=None,
                         help="percent; 65 for the partition alone, 53 flat")
+    parser.add_argument("--util-tolerance", type=float, default=0.5,
+                        help="percentage points either side of the flat target")
     parser.add_argument("--channel-min", type=float, default=90.0)
     parser.add_argument("--global", dest="global_only", action="store_true",
                         help="global placement: cells are not legal yet, so keep-outs hold only macros")
@@ -271,9 +273,17 @@ def main():
         label = f"flat over the core of crx_chip with {len(partition)} crx_core"
         limit = args.util_max if args.util_max is not None else 53.0
     utilization = 100.0 * area / core_area
-    print(f"utilization {utilization:.1f}% ({label}), limit {limit:.1f}%")
-    if utilization > limit:
-        faults.append(f"utilization {utilization:.1f}% over {limit:.1f}%")
+    if args.chip_def:
+        # the chip's core is sized to the flat target, so it may miss it either way
+        print(f"utilization {utilization:.2f}% ({label}), target {limit:.1f}% "
+              f"within {args.util_tolerance:.1f} points")
+        if abs(utilization - limit) > args.util_tolerance:
+            faults.append(f"utilization {utilization:.2f}% more than {args.util_tolerance:.1f} points "
+                          f"from {limit:.1f}%")
+    else:
+        print(f"utilization {utilization:.1f}% ({label}), limit {limit:.1f}%")
+        if utilization > limit:
+            faults.append(f"utilization {utilization:.1f}% over {limit:.1f}%")
 
     # pins by interface
     die = design.die

@@ -205,7 +205,7 @@ $(CHIP_BUILD)/crx_chip_final.def: $(CHIP_RESULTS)/5_route.odb $(CHIP_STAMPS)/fin
 CHIP_KLAYOUT = env PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 $(CHIP_BUILD)/sealring.gds: $(CHIP_FLOW)/config.mk
 	$(CHIP_KLAYOUT) -r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py \
-	  -rd width=2500 -rd height=2500 -rd output=$@ > $(CHIP_BUILD)/sealring.log 2>&1 || { tail $(CHIP_BUILD)/sealring.log; exit 1; }
+	  -rd width=2520 -rd height=2520 -rd output=$@ > $(CHIP_BUILD)/sealring.log 2>&1 || { tail $(CHIP_BUILD)/sealring.log; exit 1; }
 
 # The layout merged with the cells' own, crx_core's routed layout and the
 # seal ring. The block's layout must be the one its views were written from.

@@ -22,8 +22,8 @@ export DONT_BUFFER_PORTS = 1
 export DONT_USE_CELLS += sg13g2_IOPad*
 
 # floorplan
-export DIE_AREA = 0 0 2500 2500
-export CORE_AREA = 349.92 347.76 2149.92 2147.04
+export DIE_AREA = 0 0 2520 2520
+export CORE_AREA = 349.92 347.76 2170.08 2169.72
 export MAKE_TRACKS = $(CRX_ROOT)/flow/crx_core/tracks.tcl
 export FASTROUTE_TCL = $(CRX_ROOT)/flow/crx_core/layers.tcl
 export MIN_ROUTING_LAYER = Metal2
