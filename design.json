@@ -90,7 +90,9 @@
       "+test=resets",
       "+test=spi",
       "+test=adc_margin",
-      "+test=host"
+      "+test=host",
+      "+test=test_mode",
+      "+test=lane_clear"
     ],
     "timescale": "1ns/1ps"
   },

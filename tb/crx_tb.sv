@@ -2002,6 +2002,8 @@ module crx_tb;
     align_valid[lane] = 1'b0;
   endtask
 
+`include "tb/crx_tb_reset_cases.svh"
+
   task automatic run_test(input string name);
     note($sformatf("run %s, core_clk period %0.3f ns", name, period_ns));
     case (name)
@@ -2014,6 +2016,8 @@ module crx_tb;
       "ring": run_ring();
       "resets": run_resets();
       "adc_margin": run_adc_margin();
+      "test_mode": run_test_mode();
+      "lane_clear": run_lane_clear();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
