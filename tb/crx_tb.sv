@@ -431,10 +431,13 @@ module crx_tb;
   task automatic chip_reset(input real hold_ns = 200.0);
     in_reset = 1'b1;
     xcheck = 1'b0;
+    u_spi.idle_check = 1'b0;
     rst_n = 1'b0;
     rx_flush = 1'b1;
     rx_state = 0;
     #(hold_ns);
+    u_spi.idle_check = 1'b1;
+    u_spi.idle_miso("as reset ends");
     rst_n = 1'b1;
     in_reset = 1'b0;
     reg_reset_model();
@@ -1109,6 +1112,9 @@ module crx_tb;
     if (start_offset_min <= start_offset_max) begin
       $display("SUMMARY sync start offsets %0d to %0d ADC samples", start_offset_min, start_offset_max);
     end
+    if (u_spi.idle_errors > 0) begin
+      fail($sformatf("spi_miso not 0 while spi_cs_n was high, %0d times", u_spi.idle_errors));
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1496,8 +1502,9 @@ module crx_tb;
       fail($sformatf("only %0d idle words in the idle run", idle_words));
     end
 
-    // in test_mode the host clocks are core_clk
+    // in test_mode the host clocks are core_clk, and spi_cs_n does not reset the shift logic
     xcheck = 1'b0;
+    u_spi.idle_check = 1'b0;
     rx_flush = 1'b1;
     test_mode = 1'b1;
     #(20.0 * period_ns);

@@ -11,6 +11,10 @@ module crx_tb_spi (
   localparam int HALF_PS = 50000;
   localparam int TURNAROUND = 8;
 
+  // The host shifts spi_mosi out on the falling edge, and the pin changes up to 45 ns later.
+  // spi_cs_n falls half a period before the first rising edge, as if on a falling edge.
+  localparam int MOSI_DELAY_PS = 45000;
+
   bit miso_unknown;
   bit miso_stray;
   int frames = 0;
@@ -21,9 +25,37 @@ module crx_tb_spi (
     spi_mosi = 1'b0;
   end
 
+  // spi_miso is 0 while spi_cs_n is high: checked by the bench as reset ends, then 1 ns after
+  // each rise of spi_cs_n and at every change of spi_miso while it stays high
+  bit idle_check = 1'b0;
+  int idle_errors = 0;
+  realtime deselected_at = 0.0;
+
+  task automatic idle_miso(input string when);
+    if (idle_check && spi_cs_n === 1'b1 && spi_miso !== 1'b0) begin
+      idle_errors++;
+      $error("spi_miso is %b while spi_cs_n is high, %s", spi_miso, when);
+    end
+  endtask
+
+  always @(posedge spi_cs_n) begin
+    deselected_at = $realtime;
+    #(1.0);
+    idle_miso("after a frame");
+  end
+
+  always @(spi_miso) begin
+    if ($realtime >= deselected_at + 1.0) begin
+      idle_miso("between frames");
+    end
+  end
+
+  // one bit: spi_mosi changes MOSI_DELAY_PS into the low half, and spi_miso is sampled on the
+  // rising edge that ends it
   task automatic clock_bit(input logic mosi, output logic miso);
+    #(MOSI_DELAY_PS * 1ps);
     spi_mosi = mosi;
-    #(HALF_PS * 1ps);
+    #((HALF_PS - MOSI_DELAY_PS) * 1ps);
     spi_clk = 1'b1;
     miso = spi_miso;
     if ($isunknown(spi_miso)) begin

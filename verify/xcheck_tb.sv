@@ -103,7 +103,8 @@ module xcheck_tb;
     if ($isunknown(dut.u_core.ctl_capture)) unknown("crx_core ctl_capture", $sformatf("%b", dut.u_core.ctl_capture));
     if ($isunknown(dut.u_core.ctl_lane_rst)) unknown("crx_core ctl_lane_rst", $sformatf("%b", dut.u_core.ctl_lane_rst));
     if (host_framed && $isunknown(host_d)) unknown("host_d", $sformatf("%b", host_d));
-    if (!spi_cs_n && $isunknown(spi_miso)) unknown("spi_miso", $sformatf("%b", spi_miso));
+    if ($isunknown(spi_miso)) unknown("spi_miso", $sformatf("%b", spi_miso));
+    if (spi_cs_n === 1'b1 && spi_miso !== 1'b0) unknown("spi_miso with spi_cs_n high", $sformatf("%b", spi_miso));
   endtask
 
   always @(host_clk_out, scan_out, host_d, spi_miso, spi_cs_n, spi_clk,
