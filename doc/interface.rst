@@ -270,12 +270,19 @@ edge 8. A request reaches the register file within 10 core_clk cycles (74
 ns), before the next rising edge of spi_clk at 10 MHz. A write then takes
 effect, and a read returns the value the register holds at that moment. The
 read answer must be back at the SPI slave by rising edge 16, or the frame
-shifts out 0. spi_miso is driven at all times and is 0 outside the read
-data, throughout write frames and while spi_cs_n is high. spi_cs_n must rise
-after the last edge of the frame and stay high for at least one spi_clk
-period before the next frame. Edges beyond the 24th of a write frame or the
-32nd of a read frame are ignored until spi_cs_n rises. rst_n must not rise
-within a frame, because the SPI domain has no reset synchronizer.
+shifts out 0. spi_cs_n must rise after the last edge of the frame and stay
+high for at least one spi_clk period before the next frame. Edges beyond the
+24th of a write frame or the 32nd of a read frame are ignored until spi_cs_n
+rises. rst_n must not rise within a frame, because the SPI domain has no
+reset synchronizer.
+
+spi_miso is driven at all times and is 0 outside the read data and
+throughout write frames. While spi_cs_n is high it is 0: during reset, from
+the end of reset until the first frame, and between frames, including after
+a frame cut short. After rst_n rises the shift logic stays in reset for at
+most five core_clk cycles (37 ns), so spi_cs_n may fall as soon as rst_n has
+risen, and the first rising edge of spi_clk must come at least 50 ns after
+rst_n rises.
 
 Requests cross to core_clk through a toggle synchronizer. At rising edge 8 of
 a read, or rising edge 24 of a write, the command, address and data are
@@ -530,8 +537,8 @@ after the reset ends.
      - All registers hold their reset values and capture is disabled. The
        host pins stay 0 for 19 core_clk cycles after the core reset
        synchronizer releases, then host_clk_out starts with a whole pulse
-       and the port sends idle words. An SPI frame may start in the first
-       spi_clk cycle.
+       and the port sends idle words. An SPI frame may start at once, as
+       given in section SPI.
    * - core reset (CONTROL[1] = 1)
      - Capture stops at once without a drain. The datapath is held in reset
        with its clocks stopped, ctl_capture is low, the host port sends idle
@@ -637,9 +644,10 @@ resource, and states where the order is free.
    * - reset
      - first access
    * - rst_n
-     - An SPI frame may start in the first spi_clk cycle after rst_n rises,
-       because the bridge leaves reset two core_clk cycles after rst_n and a
-       request comes eight spi_clk edges after the frame starts. ADC samples
+     - An SPI frame may start as rst_n rises, with its first rising edge of
+       spi_clk at least 50 ns later. The shift logic leaves reset at most
+       five core_clk cycles after rst_n rises, the bridge two, and a request
+       comes eight spi_clk edges after the frame starts. ADC samples
        are written from the first gated edge after capture is enabled. The
        host port sends idle words from the first forwarded edge.
    * - core reset

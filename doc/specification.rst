@@ -1257,10 +1257,13 @@ scan controls all resets from the pin.
 
 The SPI domain has no synchronizer because spi_clk runs only inside frames, so
 rst_n must not rise within a frame. The shift logic leaves reset when spi_cs_n
-falls, half an SPI period before the first rising edge. Its reset is also
-lifted for one core_clk cycle just after the core reset synchronizer releases,
-while spi_clk is idle, so that its flops see a reset edge even when spi_cs_n
-has been high since power-up. The holding register, request toggle and
+falls, half an SPI period before the first rising edge. After reset it stays
+in reset, whatever spi_cs_n does, until the core_clk side has lifted its reset
+for one cycle and applied it again, at most five core_clk cycles after rst_n
+rises. Its flops thus see a reset edge even when rst_n has been low since
+power-up, and a frame that starts as rst_n rises begins from reset. spi_miso
+is gated low until then, and the first rising edge of spi_clk must come at
+least 50 ns after rst_n rises. The holding register, request toggle and
 acknowledge synchronizer are reset by rst_n alone, and deselecting therefore
 never makes a second request. The request synchronizer and edge register of
 the bridge carry no reset and follow the request toggle through the reset. A
@@ -1269,10 +1272,10 @@ therefore makes no request.
 
 Gate-level simulation may start all flops at 1 or at random, and an
 asynchronous reset that is low from time zero clears nothing on a stopped
-clock. The open lane gates during reset, the host_run gate and the extra SPI
-reset edge keep all outputs defined from the end of reset whatever the
-start state, provided rst_n is held low for at least four cycles of core_clk
-and of each ADC clock.
+clock. The open lane gates during reset, the host_run gate, and the extra SPI
+reset edge with the gate of spi_miso keep all outputs defined from the end of
+reset whatever the start state, provided rst_n is held low for at least four
+cycles of core_clk and of each ADC clock.
 
 The datapath reset of crx_core is requested by core_rst_n and by the off and
 start states of the capture state machine, and it is released through a

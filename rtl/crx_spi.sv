@@ -18,7 +18,9 @@ module crx_spi (
 
   logic        shift_rst_n;
   logic        shift_release;
+  logic        shift_ready;
   logic        release_done;
+  logic        miso_q;
   logic        spi_clk_n;
   logic [5:0]  bit_count;
   logic [22:0] shift_in;
@@ -39,17 +41,21 @@ module crx_spi (
   logic [15:0] read_hold;
 
   // spi_cs_n high holds only the shift logic in reset
-  // shift_release lifts that reset for one core_clk cycle after reset, while spi_clk is idle, so
-  // that the shift registers see a reset edge even when spi_cs_n has been high since power-up
-  assign shift_rst_n = rst_n & (~spi_cs_n | test_mode | shift_release);
+  // After reset the shift logic stays in reset, whatever spi_cs_n does, until shift_release has
+  // lifted it for one core_clk cycle and shift_ready follows a cycle later. Its flops then see a
+  // reset edge even when rst_n was low from power-up, and a frame that starts as rst_n rises
+  // begins from reset. spi_miso is held low until then.
+  assign shift_rst_n = rst_n & (test_mode | shift_release | shift_ready & ~spi_cs_n);
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       release_done <= 1'b0;
       shift_release <= 1'b0;
+      shift_ready <= 1'b0;
     end else begin
       release_done <= 1'b1;
       shift_release <= ~release_done;
+      shift_ready <= release_done & ~shift_release;
     end
   end
 
@@ -112,11 +118,13 @@ module crx_spi (
 
   always_ff @(posedge spi_clk_n or negedge shift_rst_n) begin
     if (!shift_rst_n) begin
-      spi_miso <= 1'b0;
+      miso_q <= 1'b0;
     end else begin
-      spi_miso <= shift_out[15];
+      miso_q <= shift_out[15];
     end
   end
+
+  assign spi_miso = miso_q & shift_ready;
 
   // request into core_clk
   // the synchronizer and edge detector follow the toggle through reset, so a toggle level

@@ -53,9 +53,9 @@ reason = "SPI holding registers, stable from before the request or acknowledge t
 
 [[crossing]]
 scheme = "other"
-from = ["u_spi.shift_release", "rst_n"]
-to = ["u_spi.bit_count", "u_spi.shift_in", "u_spi.shift_out", "u_spi.spi_miso"]
-reason = "the SPI shift logic is reset while spi_cs_n is high and released as spi_cs_n falls while spi_clk idles low; that release is timed as an input of the falling edge of spi_clk, at least 5 ns ahead of the first rising edge and a whole period ahead of the first falling one; shift_release lifts the reset for one core_clk cycle after reset, while spi_cs_n is high and spi_clk idle"
+from = ["u_spi.shift_release", "u_spi.shift_ready", "rst_n"]
+to = ["u_spi.bit_count", "u_spi.shift_in", "u_spi.shift_out", "u_spi.miso_q"]
+reason = "the SPI shift logic is reset while spi_cs_n is high and released as spi_cs_n falls while spi_clk idles low; that release is timed as an input of the falling edge of spi_clk, at least 5 ns ahead of the first rising edge and a whole period ahead of the first falling one; after reset shift_release lifts the reset for one core_clk cycle and shift_ready hands it to spi_cs_n a cycle later, at most five core_clk cycles after rst_n rises and while spi_clk is idle, since its first rising edge comes at least 50 ns after rst_n rises"
 
 [[crossing]]
 scheme = "other"
