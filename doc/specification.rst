@@ -447,6 +447,144 @@ within 1.0 ns of each other, rising and falling edges both counted, which
 leaves 3.15 ns of setup margin and 4.30 ns of hold margin at the receiver.
 The spread is held by the output structure described in `Host transmitter`_.
 
+Cell count by unit
+------------------
+
+The plan put the whole design at about 32,000 standard cells, and TAPS = 3
+was chosen at the first synthesis because it came nearer to that figure. The
+design needs about 39,800 cells at TAPS = 3. crx_core synthesizes to 36,888
+cells and crx_chip to 2,911 at f01873c, a count that includes crx_chip's 54
+signal pad cells (2,857 standard cells, and 2,859 at b3374dd). About 39,800
+cells is therefore the planned size, and the design is neither padded nor cut
+toward another figure. TAPS cannot close the gap, because the filter bank
+keeps its 16 multipliers at either length. TAPS = 4 adds 597 cells to
+crx_core (470 at the first synthesis).
+
+The plan gave one total and no count per unit. The table shows where the
+cells lie, from one synthesis of each level at b3374dd with the project's
+synthesis script and settings, its hierarchy kept and optimized across the
+module borders (run size_by_unit). Each unit thus holds its share of the flat
+netlist. The kept borders add 333 port buffers in crx_core and 11 cells in
+crx_chip over the flat counts of 36,888 and 2,859. Pad cells and SRAM macros
+are not counted.
+
+.. list-table:: Standard cells by unit at TAPS = 3, hierarchy kept
+   :header-rows: 1
+   :widths: 22 8 10 8 52
+
+   * - unit
+     - count
+     - cells
+     - flops
+     - what sets the size
+   * - filter bank (crx_pfb)
+     - 1
+     - 10,277
+     - 1,680
+     - 16 multipliers of 8 x 8 bits, the eight newest samples of each lane
+       (384 flops), accumulators and branch sums of I and Q (704 flops),
+       window read registers
+   * - FFT (crx_fft16)
+     - 1
+     - 6,746
+     - 494
+     - radix-4 adders for two bins a cycle and three twiddle multipliers
+   * - detection pipe (crx_detect)
+     - 2
+     - 6,193
+     - 1,628
+     - the last two samples of 24 bins at 4 bits per part (384 flops a
+       pipe), the decision histories and the pattern score
+   * - rings (crx_ring)
+     - 1
+     - 1,995
+     - 739
+     - read registers of six macros (384 flops), write words, read selection
+   * - arbiter (crx_arbiter)
+     - 1
+     - 7,494
+     - 1,160
+     - eight entries, each with the 48-bin neighbour cover of the bins it has
+       joined (384 flops), compared with every detection in one cycle, and
+       the detection queue
+   * - replay slot (crx_replay)
+     - 4
+     - 1,924
+     - 264
+     - read position, credit and remaining length of each slot
+   * - framer (crx_framer)
+     - 1
+     - 1,222
+     - 284
+     - word queue, headers and the read guard
+   * - register file (crx_regs)
+     - 1
+     - 967
+     - 199
+     - six saturating 16-bit counters and the clamps
+   * - crx_core's own logic
+     - 1
+     - 403
+     - 118
+     - a register on every port (109 flops with the five root gate enables),
+       capture states, reset synchronizers and root gates
+   * - crx_core
+     -
+     - 37,221
+     - 6,566
+     -
+   * - lane receiver (crx_lane_rx)
+     - 3
+     - 2,228
+     - 651
+     - the eight-sample FIFO in flops, its Gray pointers and synchronizers,
+       and the capture flops
+   * - SPI slave (crx_spi)
+     - 1
+     - 319
+     - 121
+     - shift register, holding register and the held read word
+   * - host transmitter (crx_host_tx)
+     - 1
+     - 137
+     - 45
+     - nine register pairs with their XOR and host_run gates, and the word
+       register
+   * - clocks, resets, test (crx_clk_rst)
+     - 1
+     - 58
+     - 27
+     - divider, test clock muxes and eight reset synchronizers
+   * - crx_chip's own logic
+     - 1
+     - 128
+     - 118
+     - a register on every port of crx_core
+   * - crx_chip
+     -
+     - 2,870
+     - 962
+     -
+
+The planned figure was an estimate made before the RTL. The design exceeds
+it by about 7,800 cells (24%) for these reasons, each measured at b3374dd:
+
+* The arbiter is a fifth of crx_core. It keeps the neighbours of every bin an
+  entry has joined (see `Arbiter`_) as a 48-bit mask in each of eight
+  entries, and it matches each detection against all entries in one cycle.
+* Each detection pipe holds the last two samples of all 24 bins in flops,
+  because the discriminator reads both in the cycle of each beat.
+* The three lane FIFOs hold their samples in flops, about 700 cells a lane.
+* Every port of crx_core is registered on both sides of the partition, 109
+  flops inside crx_core and 118 in crx_chip, so that each level closes
+  timing on its own.
+* Registers are kept as written, because the sign-off's comparison of the
+  netlist with the RTL cannot follow registers that synthesis merges or
+  drops. Without this crx_core synthesizes to 35,846 cells, 1,042 fewer.
+* crx_core grew from 35,122 standard cells at its first synthesis to 36,888.
+  The 724 cells not explained by kept registers came with the RTL of the
+  later commits.
+
 Floorplan area and die size
 ---------------------------
 
@@ -616,7 +754,8 @@ is a parameter of crx_core with its default in crx_pkg (CRX_TAPS = 3), and 4
 is also accepted. The first synthesis of crx_core gave 35,132 cells at TAPS =
 3 and 35,602 at TAPS = 4, and the default was set to the smaller. The filter
 bank keeps its 16 multipliers at either value, and TAPS mainly sets the number
-of steps a frame takes.
+of steps a frame takes. Neither value reaches the size first planned, which
+is corrected in `Cell count by unit`_.
 
 Prototype filter
 ----------------
@@ -1776,5 +1915,5 @@ specification's.
      - none
      - none, on the RTL and on the routed netlists
    * - standard cells, crx_core and crx_chip
-     - about 32,000 in all
+     - about 39,800 in all (`Cell count by unit`_)
      - 36,888 and 2,911 after synthesis
