@@ -2,78 +2,372 @@
 Euporie-CRX Integration Notes
 ===============================
 
-Euporie-CRX is delivered as one pad-ring chip, crx_chip, with one hardened
-partition, crx_core. This note lists what is handed over, how it is built, and
-what chip integration must know that the specification does not say. The pins,
-registers and timing at the pins are in Euporie-CRX Interface, and the design
-is in Euporie-CRX Specification.
+Euporie-CRX is delivered as one pad-ring chip, crx_chip, on a die of 2.52 mm
+square with a core of 1820.16 x 1821.96 um. Its one hardened partition,
+crx_core (1700.16 x 1648.08 um), holds all ten SRAM macros and sits
+unrotated in the middle of the core. The pins, registers and timing at the
+pins are given in Euporie-CRX Interface, and the design in Euporie-CRX
+Specification. This note gives what chip integration needs beyond them.
+
+Every measured figure names the run that made it. Unless a row says
+otherwise, the figures come from make_signoff_1, the ``make signoff`` run
+from a clean checkout of f01873c, on the 2.5 mm die with an 1800 um core
+that preceded the present outline. They are replaced by those of the final
+sign-off run when it lands.
+
+Pads and supplies
+=================
+
+The pad ring holds 72 pads between four sg13g2_Corner cells. Euporie-CRX Pad
+Order lists every pad with its side, position, pad cell, pin, direction,
+function and bond pad centre. It is generated from the routed chip DEF by
+``make pad-order``, and ``make pad-order-check`` holds it against the pin
+list of Euporie-CRX Interface. Pads on the west and east sides are numbered
+from the south corner northward, and pads on the south and north sides from
+the west corner eastward.
+
+.. list-table:: Pads by side
+   :header-rows: 1
+   :widths: 10 8 52 30
+
+   * - side
+     - pads
+     - signals
+     - supply pads (number)
+   * - west
+     - 22
+     - adc_d0[7:0], adc_clk0, adc_d1[7:0], adc_clk1
+     - IOVSS (1), VDD (11), VSS (12), IOVDD (22)
+   * - south
+     - 17
+     - adc_d2[7:0], adc_clk2, spi_clk, spi_cs_n, spi_mosi, spi_miso
+     - IOVSS (1), VDD (11), VSS (12), IOVDD (17)
+   * - east
+     - 15
+     - host_d[7:0], host_clk_out
+     - IOVDD (1, 15), IOVSS (2, 14), VDD (3), VSS (13)
+   * - north
+     - 18
+     - core_clk, rst_n, test_mode, scan_en, scan_in[4:0], scan_out[4:0]
+     - IOVDD (1), VDD (2), VSS (17), IOVSS (18)
+
+Each ADC clock pad sits in the middle of its eight data pads, and
+host_clk_out in the middle of the host data pads. The east side has two
+IOVDD and two IOVSS pads for its nine output drivers.
+
+.. list-table:: Supplies
+   :header-rows: 1
+   :widths: 12 12 22 12 42
+
+   * - net
+     - voltage
+     - pad cell
+     - pads
+     - feeds
+   * - VDD
+     - 1.2 V
+     - sg13g2_IOPadVdd
+     - 4
+     - the chip grid and crx_core
+   * - VSS
+     - 0 V
+     - sg13g2_IOPadVss
+     - 4
+     - as VDD
+   * - IOVDD
+     - 3.3 V
+     - sg13g2_IOPadIOVdd
+     - 5
+     - the pad ring only
+   * - IOVSS
+     - 0 V
+     - sg13g2_IOPadIOVss
+     - 5
+     - as IOVDD
+
+Clocks
+======
+
+.. list-table:: Clocks of crx_chip
+   :header-rows: 1
+   :widths: 16 24 16 44
+
+   * - clock
+     - source
+     - frequency
+     - relation
+   * - core_clk
+     - north pad
+     - 136 MHz
+     - reference of crx_core and of every clock derived on the chip
+   * - host_clk
+     - core_clk divided by 4
+     - 34 MHz
+     - synchronous to core_clk
+   * - host_clk_q
+     - second divider register
+     - 34 MHz
+     - one core_clk cycle after host_clk
+   * - host_clk_out
+     - generated on its pin from host_clk_q
+     - 34 MHz
+     - a quarter period after the data launch, forwarded to the host
+   * - adc_clk0, adc_clk1, adc_clk2
+     - west, west and south pads
+     - 32 MHz, duty 45 to 55%
+     - asynchronous to core_clk and to each other
+   * - spi_clk
+     - south pad
+     - 10 MHz at most
+     - asynchronous to every other clock, runs only within frames
+
+core_clk reaches crx_core's clock pin through the chip's own tree, which
+delivers it early by the block's internal insertion. crx_core's timing views
+carry that insertion, so a change of the core layout needs new core views
+before the chip tree is rebuilt. Each ADC clock drives a shallow tree beside
+its pads, with a delay cell on the I branch that balances it against the
+inverted Q branch. Every crossing between core_clk and the ADC or SPI clocks
+passes a two-flop synchronizer, or a register that is read only after such a
+synchronizer, and is bounded to one core_clk period in the constraints.
+
+Resets
+======
+
+rst_n is the only reset pin. It asserts every reset asynchronously, and each
+clock domain leaves reset through its own two-flop synchronizer on the second
+edge of its clock. crx_core takes its port reset through a further
+synchronizer of its own. Flops are reset and SRAMs are not. The reset domains
+and their registers are listed in Euporie-CRX Specification, section Resets.
+
+rst_n must be held low for at least four cycles of core_clk and of each ADC
+clock with all clocks running, and must not rise within an SPI frame. The
+start-up sequence is:
+
+#. Power up with rst_n low, and start core_clk and the ADC clocks.
+#. Release rst_n. The core reset synchronizer releases on the second
+   core_clk edge, and host_clk first rises on the third core_clk edge after
+   that.
+#. The host pins stay 0 for 19 core_clk cycles after the core reset
+   releases. host_clk_out then starts with a whole pulse, and the port sends
+   idle words.
+#. An SPI frame may start as rst_n rises, with its first rising edge of
+   spi_clk at least 50 ns later. spi_miso is 0 while spi_cs_n is high.
+#. Capture is disabled after reset. Write the sync pattern, length,
+   threshold and other settings, then set CONTROL[0]. The root gates open
+   four cycles before the datapath leaves reset, and each lane delivers its
+   first frame 2 x TAPS frame periods after its first sample.
+
+A core reset (CONTROL[1]) and a lane reset (CONTROL[4:2]) are written over
+SPI and held while their bits are 1. Their effect at the pins is given in
+Euporie-CRX Interface, section Resets.
+
+Modes and constraints
+=====================
+
+The chip has a functional mode (func) and a shift mode (shift), set by the
+test pins.
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - pin or clock
+     - func
+     - shift
+   * - test_mode
+     - 0, static
+     - 1, static
+   * - scan_en
+     - 0, static
+     - 1, static while the chains shift
+   * - rst_n
+     - as in `Resets`_
+     - held high while the chains shift
+   * - clock pads
+     - at their own rates
+     - all five at one 20 MHz waveform, in phase
+   * - host_clk, host_clk_q
+     - divided from core_clk
+     - core_clk, through the test clock muxes
+   * - resets
+     - through the synchronizers
+     - the raw rst_n
+   * - root clock gates
+     - follow their enables
+     - pass their clocks
+   * - scan_in[4:0]
+     - ignored, since they reach only the unselected arm of each chain's
+       first flop
+     - chain data, 0 to 10 ns after the rising edge of the chain's clock
+   * - scan_out[4:0]
+     - show the last flop of each chain and are not to be read
+     - chain data, valid 10 ns before the next rising edge
+   * - spi_cs_n and other functional inputs
+     - as given in Euporie-CRX Interface
+     - held still (spi_cs_n high)
+
+.. list-table:: Constraints
+   :header-rows: 1
+   :widths: 14 28 28 30
+
+   * - level
+     - func
+     - shift
+     - as read on the routed layout
+   * - crx_chip
+     - constraints/crx_chip.sdc
+     - constraints/crx_chip_shift.sdc
+     - views/crx_chip/crx_chip_func.sdc, crx_chip_shift.sdc
+   * - crx_core
+     - constraints/crx_core.sdc
+     - constraints/crx_core_shift.sdc
+     - views/crx_core/crx_core_func.sdc, crx_core_shift.sdc
+
+The constraint files are complete for their mode, and the sign-off
+configuration of each level times both modes at the slow, typical and fast
+corners with 5% OCV. The views' SDC are the same constraints as the timer
+reads them on the routed layout, written out with every corner loaded, and
+the views check reads each of them on the hand-off netlist.
+
+Each ADC clock has a virtual copy at its pin that the data port delays refer
+to, so the duty drift term of 1.56 ns reaches only the internal Q transfer
+and never the pad capture. host_clk_out is a generated clock on its port, and
+the host data output delays refer to both of its edges. spi_mosi and spi_cs_n
+are referenced to the falling edge of spi_clk, as a mode 0 host shifts them
+out, and reach the rising-edge capture 5 ns before it at 10 MHz. In shift
+mode the scan ports of chains 0 to 3 and scan_in[4] and scan_out[4] are timed
+against their chains' clocks, and the functional pins are bounded to one
+shift period without a hold check.
+
+Scan
+====
+
+Scan replaces every flop of both levels. The chains are stitched by
+placement after the first global placement, and shift is checked by a
+simulation of all chains on the routed netlists (``make scan-sim`` and
+``make scan-sim-chip``, with ``make scan-sim-test`` failing on damaged
+copies). The pins are held as in the shift mode above.
+
+.. list-table:: Scan chains of crx_chip (scan-sim and scan-sim-chip on the
+   layouts of make_signoff_1, at b97573e)
+   :header-rows: 1
+   :widths: 8 14 14 24 10 10 10
+
+   * - chain
+     - input
+     - output
+     - clocks while shifting
+     - flops
+     - lockup latches
+     - shift cycles
+   * - 0
+     - scan_in[0]
+     - scan_out[0]
+     - core_clk
+     - 1,641
+     - 0
+     - 1,641
+   * - 1
+     - scan_in[1]
+     - scan_out[1]
+     - core_clk
+     - 1,642
+     - 0
+     - 1,642
+   * - 2
+     - scan_in[2]
+     - scan_out[2]
+     - core_clk
+     - 1,641
+     - 0
+     - 1,641
+   * - 3
+     - scan_in[3]
+     - scan_out[3]
+     - core_clk
+     - 1,978
+     - 2
+     - 1,978
+   * - 4
+     - scan_in[4]
+     - scan_out[4]
+     - adc_clk0, adc_clk1, adc_clk2, spi_clk
+     - 625
+     - 6
+     - 624
+
+crx_core's four chains take slices of the block from west to east, each
+running down the western half of its slice and back up the eastern half, so
+that both ends lie at the north edge beside the block's scan ports. The same
+four chains shift alone at the block's ports in 1,641 to 1,642 cycles. Chain
+3 leaves crx_core through a lockup latch into the falling-edge host flops,
+then the rising-edge host flops, a second lockup latch and the chip's
+core_clk flops, 336 chip flops in all. Chain 4 starts at its pad and runs
+through the falling-edge segments of adc_clk0, adc_clk1, adc_clk2 and
+spi_clk and then through their rising-edge segments. The lockup latches are
+sg13g2_dllrq_1 with their reset tied high. One sits between segments of
+different clocks or edges, except from a falling segment into a rising one,
+which lie half a period apart. No chain ends on the first stage of a
+synchronizer.
 
 Hand-off views
 ==============
 
-Every view is built from the repository by make. None is committed, so each is
-rebuilt from its sources and the installed tools.
+``make views`` builds every hand-off view of both levels into build/views
+from the final layouts. ``make views-check`` reads each view back and checks
+it: the GDS's top cell, extent and layers, the LEF's size and pins against the
+DEF, the Liberty pins and arcs against the netlist's ports, the SPEF's nets
+against the netlist, and each SDC read by the timer without a warning.
+``make views-check-test`` damages copies of the views one at a time and
+passes only when the check fails on each. ``make views-commit`` builds and
+checks the views and copies the text views into views/, where the sign-off
+command compares them with the ones just built. ``make signoff`` builds the
+views ahead of the sign-off runs.
 
-.. list-table::
+.. list-table:: Hand-off views (build/views/crx_core and build/views/crx_chip)
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 24 30 30 16
 
    * - view
      - crx_core
      - crx_chip
+     - committed
    * - GDS
-     - ``make core-gds``
-     - ``make chip-gds``
+     - routed block, without fill
+     - filled and sealed, crx_core merged
+     - no
    * - LEF abstract
-     - ``make core-views`` (build/core/views/crx_core.lef)
-     - not written, the chip is the top
-   * - Liberty, one per corner
-     - ``make core-views`` (slow, typical and fast, each written in a
-       session of its own from constraints without driving cells)
-     - not written
-   * - netlist and SPEF
-     - 6_final.v and 6_final.spef of the core flow
-     - the chip flow's final netlist and extraction
-   * - constraints
-     - constraints/crx_core.sdc (func), constraints/crx_core_shift.sdc (shift)
-     - constraints/crx_chip.sdc (func), constraints/crx_chip_shift.sdc (shift)
+     - the one the chip was built on
+     - from the routed chip
+     - yes
+   * - Liberty at slow, typical, fast
+     - the ones the chip was built on, each corner in a session of its own
+     - each corner in a session of its own, on that corner's parasitics
+     - yes
+   * - Verilog netlist, without and with supply pins
+     - from the routed DEF
+     - from the routed DEF
+     - no
+   * - SPEF at slow, typical, fast
+     - extracted as sign-off extracts, scaled 1.12, 1 and 0.88
+     - as crx_core
+     - no
+   * - SDC of each mode
+     - as read on the routed layout
+     - as read on the routed layout
+     - yes
 
-The pad order, side by side, is in Euporie-CRX Interface, section Pins.
-
-Modes
-=====
-
-The func mode has test_mode and scan_en at 0. The shift mode has both at 1,
-every clock pad at 20 MHz, and host_clk and host_clk_q replaced by core_clk
-through the test clock muxes. Both constraint sets are complete for their
-mode, and the sign-off configuration of each level times both.
-
-Each ADC clock has a virtual copy that the port delays refer to, so the duty
-drift term of 1.56 ns reaches only the internal Q transfer and never the pad
-capture. host_clk_out is a generated clock on its port, and the host data
-output delays refer to it.
-
-Clock and reset
-===============
-
-core_clk enters at the north pad and reaches crx_core's clock pin through the
-chip's own tree. crx_core's views carry its internal insertion, so a change of
-the core layout needs a new core-views run before the chip tree is rebuilt.
-rst_n asserts every domain at once and each domain leaves reset through its
-own synchronizer. crx_core takes its port reset through another synchronizer
-of its own, so its reset fan-out gets a whole period.
-
-Power
-=====
-
-The chip grid is on TopMetal1 and TopMetal2 and is fed from the VDD and VSS
-pads. crx_core's supply pins are on TopMetal1, and the chip joins them from
-its TopMetal2 straps. Inside crx_core, Metal5 straps over the SRAMs reach their
-Metal4 supply pins. The 3% static drop limit is shared as 1.5% inside crx_core
-and 1.5% in crx_chip.
+The corners are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast
+(1.32 V, -40 C), with the SRAMs' fast view at -55 C. Each committed view
+names its generator in its first line. The GDS, netlists and SPEF are not
+committed. Their sizes and checksums are listed in the record of the build
+that made them (views_1 for the layouts of 8dddac1). ``VIEWS_SNAPSHOT=DIR``
+reads the layouts from a copy of the build folders, and
+``VIEWS_CONSTRAINTS=DIR`` reads the constraints from a copy, such as a
+commit's.
 
 Layout data
-===========
+-----------
 
 crx_core's GDS holds no metal fill. Its via cells carry the block's name
 (crx_core_VIA_*) so that no merge at a level above can take another layout's
@@ -81,6 +375,231 @@ cells of the same name for them. crx_chip's fill lies in its own top cell:
 the kit's metal fill, Activ and GatPoly tiles in the free area, and Metal2 to
 Metal5 tiles over crx_core that keep 0.45 um from the block's metal. The
 block's timing views do not include that floating metal.
+
+Power
+=====
+
+The chip grid has rings on TopMetal1 and TopMetal2 joined to the VDD and VSS
+pads, Metal1 rails, and straps of 6 um at a pitch of 60 um, vertical on
+TopMetal1 and horizontal on TopMetal2. TopMetal1 is kept off crx_core, and
+the TopMetal2 straps that cross it land on its TopMetal1 supply pins. Inside
+crx_core, Metal5 straps over the SRAMs reach their Metal4 supply pins. The
+static drop limit of 3% per rail is divided into 1.5% inside crx_core and 1.5%
+in crx_chip.
+
+.. list-table:: Power and IR drop
+   :header-rows: 1
+   :widths: 40 18 18 24
+
+   * - figure
+     - crx_core
+     - crx_chip
+     - run
+   * - static IR drop on VDD, at most 1.5% each
+     - 0.029%
+     - 0.723%
+     - sign-off ir, make_signoff_1
+   * - total power, sign-off analysis
+     - 67.46 mW
+     - 87.71 mW
+     - sign-off power, make_signoff_1
+   * - full load, bench workload run, typical
+     -
+     - 93.9 mW
+     - ``make power``, make_signoff_1
+   * - idle, bench idle run, typical
+     -
+     - 13.6 mW
+     - ``make power``, make_signoff_1
+
+At full load the standard cells take 58.1 mW (20.8 mW of it in the clock
+network), the SRAMs 17.8 mW and the pad cells 18.0 mW. At idle the pads take
+8.4 mW and the standard cells 5.2 mW. The IR analysis is static with ideal
+supplies at the VDD pads' TopMetal2 pins, leaves out the pads' own current,
+and does not analyse IOVDD and IOVSS, which feed no logic cell.
+
+Exit-criteria figures
+=====================
+
+The ADC figures are per lane, from the pad to the capture flops. The capture
+slack is the worse of the rising (I) and falling (Q) edges. The host port
+delays run from the divider's clock pin to each pad, and each pin's range
+covers its four arcs (rising and falling output from each clock edge). All
+figures use extracted parasitics.
+
+.. list-table:: Exit-criteria figures
+   :header-rows: 1
+   :widths: 38 14 12 12 24
+
+   * - figure
+     - target
+     - slow
+     - fast
+     - make target, run
+   * - lane 0 capture setup slack, both edges
+     - at least 0
+     - 1.714 ns
+     - 1.867 ns
+     - chip-clocks, make_signoff_1
+   * - lane 1 capture setup slack, both edges
+     - at least 0
+     - 1.387 ns
+     - 1.722 ns
+     - chip-clocks, make_signoff_1
+   * - lane 2 capture setup slack, both edges
+     - at least 0
+     - 2.042 ns
+     - 2.010 ns
+     - chip-clocks, make_signoff_1
+   * - lane 0 capture hold slack, both edges
+     - at least 0
+     - 1.535 ns
+     - 2.043 ns
+     - chip-clocks, make_signoff_1
+   * - lane 1 capture hold slack, both edges
+     - at least 0
+     - 1.786 ns
+     - 2.162 ns
+     - chip-clocks, make_signoff_1
+   * - lane 2 capture hold slack, both edges
+     - at least 0
+     - 1.155 ns
+     - 1.884 ns
+     - chip-clocks, make_signoff_1
+   * - lane 0 data pad-to-flop spread
+     - at most 0.8 ns
+     - 0.699 ns
+     - 0.286 ns
+     - chip-clocks, make_signoff_1
+   * - lane 1 data pad-to-flop spread
+     - at most 0.8 ns
+     - 0.694 ns
+     - 0.284 ns
+     - chip-clocks, make_signoff_1
+   * - lane 2 data pad-to-flop spread
+     - at most 0.8 ns
+     - 0.700 ns
+     - 0.287 ns
+     - chip-clocks, make_signoff_1
+   * - host_d[0] output delay
+     -
+     - 7.373 to 7.703 ns
+     - 2.856 to 3.247 ns
+     - chip-clocks, make_signoff_1
+   * - host_d[1] output delay
+     -
+     - 7.282 to 7.626 ns
+     - 2.823 to 3.216 ns
+     - chip-clocks, make_signoff_1
+   * - host_d[2] output delay
+     -
+     - 7.317 to 7.677 ns
+     - 2.833 to 3.238 ns
+     - chip-clocks, make_signoff_1
+   * - host_d[3] output delay
+     -
+     - 7.331 to 7.635 ns
+     - 2.841 to 3.224 ns
+     - chip-clocks, make_signoff_1
+   * - host_d[4] output delay
+     -
+     - 7.260 to 7.680 ns
+     - 2.798 to 3.239 ns
+     - chip-clocks, make_signoff_1
+   * - host_d[5] output delay
+     -
+     - 7.152 to 7.510 ns
+     - 2.766 to 3.174 ns
+     - chip-clocks, make_signoff_1
+   * - host_d[6] output delay
+     -
+     - 7.067 to 7.422 ns
+     - 2.728 to 3.137 ns
+     - chip-clocks, make_signoff_1
+   * - host_d[7] output delay
+     -
+     - 7.127 to 7.528 ns
+     - 2.763 to 3.167 ns
+     - chip-clocks, make_signoff_1
+   * - host_clk_out output delay
+     -
+     - 7.023 to 7.620 ns
+     - 2.716 to 3.171 ns
+     - chip-clocks, make_signoff_1
+   * - host port spread of the nine delays
+     - at most 1.0 ns
+     - 0.680 ns
+     - 0.531 ns
+     - chip-clocks, make_signoff_1
+   * - lane 0 ADC tree insertion and skew
+     - at most 3.5 and 0.5 ns
+     - 2.009, 0.024 ns
+     - 0.876, 0.015 ns
+     - chip-clocks, make_signoff_1
+   * - lane 1 ADC tree insertion and skew
+     - at most 3.5 and 0.5 ns
+     - 1.753, 0.137 ns
+     - 0.755, 0.057 ns
+     - chip-clocks, make_signoff_1
+   * - lane 2 ADC tree insertion and skew
+     - at most 3.5 and 0.5 ns
+     - 2.384, 0.059 ns
+     - 1.032, 0.020 ns
+     - chip-clocks, make_signoff_1
+   * - core tree insertion and skew from the core_clk pad, flat over both
+       levels
+     - at most 3.5 and 0.7 ns
+     - 3.191, 0.386 ns
+     - 1.398, 0.186 ns
+     - flat-timing, make_signoff_1
+   * - crx_core's own tree insertion and skew
+     - at most 2.0 and 0.35 ns
+     - 1.978, 0.367 ns
+     - 0.867, 0.175 ns
+     - core-clocks, make_signoff_1
+   * - crx_core's own tree insertion and skew
+     - at most 2.0 and 0.35 ns
+     - 1.787, 0.289 ns
+     - not recorded
+     - core-clocks, core_channel_regions (d3fe977)
+   * - idle standard-cell power
+     -
+     - 5.181 mW, typical
+     -
+     - power, make_signoff_1
+   * - full-load standard-cell power
+     -
+     - 58.133 mW, typical
+     -
+     - power, make_signoff_1
+   * - idle over full-load standard-cell power
+     - at most 15%
+     - 8.9%, typical
+     -
+     - power, make_signoff_1
+
+The flat core tree figures leave out the five root gate enable registers,
+which sit on the ungated trunk by design. The power figures come from the
+bench's idle and sustained workload runs at the typical corner.
+
+Routing tool row
+================
+
+The sign-off configuration of crx_chip limits signal routing to Metal1 to
+Metal5. Its routing check counts the chip's 54 signal ports, which stand on
+the bond pads' TopMetal2 as every bonded pad must, and so fails on them. This
+failure is listed in the pending list as the tool row
+crx_chip:routing:top_layer, and crx_chip therefore ends in SIGNOFF OPEN rather
+than PASS. The row stays, because the ports cannot move off the bond pads.
+
+flow/check_signal_layers.py stands in for the check. ``make
+chip-signal-layers`` runs it on the routed chip DEF with Metal5 as the top
+layer, and it fails on any routed wire or via of a signal or clock net above
+Metal5, taking each via's top layer from the technology LEF and the DEF's own
+vias. The ports are reported apart. Its test runs in the same target and
+must fail on a copy of the DEF with a wire moved to TopMetal1 and on one with
+a via it cannot read. On make_signoff_1 it passed, and no routed net of
+crx_chip lies above Metal5.
 
 Known limits
 ============
@@ -90,5 +609,47 @@ Known limits
 - With SYNC_LENGTH 24 and a record already on the host port, the fourth of
   four packets that start together ends with an aborted record, because its
   sync start would otherwise be overwritten before its first record is read.
-- Status of sign-off, of the project's own target scripts and of every open
-  item is in the README and in signoff/pending.
+- rst_n must not rise within an SPI frame, since the SPI domain has no reset
+  synchronizer.
+- Gate-level simulation from random start values can leave some of crx_core's
+  registers at their start values, because a reset that is low from time zero
+  and a closed root gate give them no clock edge. In silicon the reset acts
+  on its level.
+- Scan is checked for shift only. No capture patterns or fault coverage have
+  been produced.
+- crx_chip's timing views leave out the path exceptions with -through or -to,
+  so they can be tighter than the chip. The netlists leave out cells without
+  a signal pin (fill, I/O fillers, corners and the supply pads), as
+  sign-off's do.
+
+Open items
+==========
+
+- crx_chip:routing:top_layer, the tool row described in `Routing tool row`_.
+- Both levels are being rebuilt: crx_chip on the 2.52 mm die with a core of
+  1820.16 x 1821.96 um for 53% flat utilization (54.2% on the outline of
+  make_signoff_1), and crx_core with band A as a placement region. Every
+  figure above is from the earlier layouts until the final sign-off run.
+- Euporie-CRX Pad Order was generated from the routed layout of 8dddac1 on
+  the 2.5 mm die. Its pad positions and bond pad centres change with the new
+  die, and ``make pad-order`` must be run again on the final layout.
+- The committed views were built from the layouts of 8dddac1. Their SDC and
+  crx_chip's timing views follow the SPI constraints before df0073b, and the
+  sign-off's rebuilt check fails on them until ``make views-commit`` runs on
+  the final layouts.
+- crx_core's own clock skew of 0.367 ns missed its budget of 0.35 ns in
+  make_signoff_1. The layout of d3fe977 gives 0.289 ns at slow, which awaits
+  a sign-off run.
+- crx_core's global route ended with 618 tracks of overflow in
+  make_signoff_1. The layout of d3fe977 ends with one track on a single
+  Metal2 gcell edge, and no overflow after the stage's repair and incremental
+  route.
+- The SPI capture slack under the mode 0 input timing is reported by ``make
+  chip-spi-timing`` and has no recorded figure yet.
+- chip-clocks reports each lane's capture slack as the worse of its two
+  edges, not each edge apart.
+- Four mutants of crx_core's draw survived make_signoff_1. The bench runs
+  test_mode and lane_clear of 5a31c93 catch two of them, and the other two
+  change no output.
+- The kit's extra rule decks are left out on crx_core, as at a release. They
+  passed on crx_chip.
