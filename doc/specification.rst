@@ -526,8 +526,8 @@ are not counted.
      - 1
      - 403
      - 118
-     - a register on every port (109 flops with the five root gate enables),
-       capture states, reset synchronizers and root gates
+     - port registers and the five root gate enables (109 flops), capture
+       states, reset synchronizers and root gates
    * - crx_core
      -
      - 37,221
@@ -575,9 +575,9 @@ it by about 7,800 cells (24%) for these reasons, each measured at b3374dd:
 * Each detection pipe holds the last two samples of all 24 bins in flops,
   because the discriminator reads both in the cycle of each beat.
 * The three lane FIFOs hold their samples in flops, about 700 cells a lane.
-* Every port of crx_core is registered on both sides of the partition, 109
-  flops inside crx_core and 118 in crx_chip, so that each level closes
-  timing on its own.
+* Every data port of crx_core is registered on both sides of the
+  partition, 118 flops on the chip side and as many inside crx_core, so that
+  each level closes timing on its own.
 * Registers are kept as written, because the sign-off's comparison of the
   netlist with the RTL cannot follow registers that synthesis merges or
   drops. Without this crx_core synthesizes to 35,846 cells, 1,042 fewer.

@@ -64,8 +64,8 @@ crx_chip                                   2,870                 2,771
 ==================================  =====  ==========  ========  ==========
 
 The units alone add up to less than each level, because neither level's own registers (109 flops
-in crx_core, 118 in crx_chip, one on every port of the partition) nor the glue between units is in
-any of them. The channelizer and the replay side were also synthesized whole: 16,982 cells against
+at crx_core's top, port registers and root gate enables, and 118 port registers at crx_chip's) nor
+the glue between units is in any of them. The channelizer and the replay side were also synthesized whole: 16,982 cells against
 16,921 for the filter bank and FFT alone, and 9,959 against 9,964 for the arbiter, slots and framer.
 Within a unit the two columns differ by up to 561 cells (the arbiter), from the buffers at the kept
 module ports and from the generic port budgets of the units alone.
