@@ -17,6 +17,8 @@ module crx_spi (
 );
 
   logic        shift_rst_n;
+  logic        shift_hold;
+  logic        shift_clear;
   logic        shift_release;
   logic        shift_ready;
   logic        release_done;
@@ -45,7 +47,18 @@ module crx_spi (
   // lifted it for one core_clk cycle and shift_ready follows a cycle later. Its flops then see a
   // reset edge even when rst_n was low from power-up, and a frame that starts as rst_n rises
   // begins from reset. spi_miso is held low until then.
-  assign shift_rst_n = rst_n & (test_mode | shift_release | shift_ready & ~spi_cs_n);
+  // spi_cs_n reaches the pin 5 ns before the first rising edge of spi_clk, so the cell that takes
+  // it is instantiated, keeps this unit's name and is placed with its registers beside the pads.
+  // It gives rst_n & (test_mode | shift_release | shift_ready & ~spi_cs_n).
+  assign shift_hold = ~(test_mode | shift_release);
+  assign shift_clear = ~(rst_n & (test_mode | shift_release | shift_ready));
+
+  sg13g2_a21oi_2 u_shift_reset (
+    .Y(shift_rst_n),
+    .A1(spi_cs_n),
+    .A2(shift_hold),
+    .B1(shift_clear)
+  );
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
