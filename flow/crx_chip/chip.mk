@@ -57,7 +57,7 @@ CHIP_ROUTE_INPUTS = $(CHIP_FLOW)/route.mk
 CHIP_FINISH_INPUTS = $(addprefix $(CHIP_FLOW)/,finish.mk final.tcl extract.tcl) $(CHIP_TOOLS_DIR)/chip_layout.mk
 
 .PHONY: chip-views chip-synth chip-floorplan chip-place chip-report chip-image chip-early FORCE \
-  chip-cts chip-grt chip-route chip-final chip-gds chip-clocks chip-routed-image chip-stage-figures chip-spi-timing \
+  chip-cts chip-grt chip-route chip-final chip-gds chip-clocks chip-routed-image chip-picture chip-stage-figures chip-spi-timing \
   chip-figures-test chip-fill chip-density
 
 $(CHIP_STAMPS)/views.sum: FORCE
@@ -163,6 +163,15 @@ $(CHIP_ROOT)/doc/img/crx_chip_routed.png: $(CHIP_BUILD)/crx_chip_final.def
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(CHIP_FLOW)/image.tcl > $(CHIP_BUILD)/img/routed.log 2>&1
 	magick $(CHIP_BUILD)/img/routed.png -colors 64 PNG8:$@
 
+# the README's picture: the filled and sealed GDS, drawn with the kit's colours
+chip-picture: $(CHIP_ROOT)/doc/img/crx_chip.png
+$(CHIP_ROOT)/doc/img/crx_chip.png: $(CHIP_BUILD)/crx_chip_filled.gds $(CHIP_FLOW)/gds_image.py
+	@mkdir -p $(@D) $(CHIP_BUILD)/img
+	IMAGE_GDS=$< IMAGE_FILE=$(CHIP_BUILD)/img/gds.png IMAGE_WIDTH=480 \
+	  IMAGE_LYP=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
+	  QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) $(CHIP_FLOW)/gds_image.py
+	magick $(CHIP_BUILD)/img/gds.png -colors 64 PNG8:$@
+
 # constraints held to the specification's limits on the placed design
 chip-early: $(CHIP_BUILD)/crx_chip_placed.def
 	signoff run $(CHIP_ROOT)/signoff/crx_chip.toml --early $<
@@ -202,6 +211,7 @@ $(CHIP_BUILD)/crx_chip_final.def: $(CHIP_RESULTS)/5_route.odb $(CHIP_STAMPS)/fin
 	cp $(CHIP_RESULTS)/6_final.def $@
 
 # seal ring from the kit's generator, as large as the die
+PYTHON_EXE ?= python3
 CHIP_KLAYOUT = env PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 $(CHIP_BUILD)/sealring.gds: $(CHIP_FLOW)/config.mk
 	$(CHIP_KLAYOUT) -r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py \

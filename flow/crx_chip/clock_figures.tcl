@@ -116,6 +116,15 @@ foreach lane {0 1 2} {
   set hold [lindex [find_timing_paths -path_delay min -from $ports] 0]
   figure "adc$lane\_setup_slack" [expr {$setup eq "" ? "" : [get_property $setup slack]}] [dict get $limits adc_setup] min
   figure "adc$lane\_hold_slack" [expr {$hold eq "" ? "" : [get_property $hold slack]}] [dict get $limits adc_hold] min
+
+  # the same at each edge: I flops on the rising edge, Q flops on the falling one
+  foreach {kind edge} {capture_i rise capture_q fall} {
+    set pins [get_pins -of_objects [get_cells "u_lane$lane.u_capture.$kind*"] -filter "name == D"]
+    set setup [lindex [find_timing_paths -path_delay max -from $ports -to $pins] 0]
+    set hold [lindex [find_timing_paths -path_delay min -from $ports -to $pins] 0]
+    figure "adc$lane\_${edge}_setup_slack" [expr {$setup eq "" ? "" : [get_property $setup slack]}] [dict get $limits adc_setup] min
+    figure "adc$lane\_${edge}_hold_slack" [expr {$hold eq "" ? "" : [get_property $hold slack]}] [dict get $limits adc_hold] min
+  }
 }
 
 # host port
