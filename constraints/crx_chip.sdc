@@ -6,6 +6,12 @@ create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 0.2 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
+# crx_core's timing view gives its clock latency against the slew at its
+# clock pin, up to 2.5 ns. With no slew limit on the clock path the tree
+# builder took the block's latency at that slew, 0.45 ns longer than the
+# tree's real edge gives, and delayed the whole tree to match it.
+set_max_transition 0.3 -clock_path [get_clocks core_clk]
+
 # host clocks
 # Both are divided from core_clk and defined on the test mux outputs, not on
 # the divider flops, whose own outputs stop the clock tree builder. host_clk_q
