@@ -175,8 +175,9 @@ load.
 
 The east side has two IOVDD and two IOVSS pads for its nine output drivers.
 The corners hold sg13g2_Corner.
-The die is 2.5 mm square, and the pad cells lie 140 to 320 um from its edge
-with their bond pads in the outer 140 um. Each side holds 22 pads, spread
+The die is 2.52 mm square, and the pad cells lie 140 to 320 um from its edge
+with their bond pads in the outer 140 um. A side has room for 23 pads. The
+west side holds 22, the south 17, the east 15 and the north 18, spread
 evenly with I/O fillers between them.
 
 .. list-table:: Pad order, west and east sides from south to north, south
