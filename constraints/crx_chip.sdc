@@ -128,6 +128,13 @@ set_input_delay -clock spi_clk -clock_fall -min 0.0 -add_delay $spi_inputs
 set_output_delay -clock spi_clk -max 35.0 [get_ports spi_miso]
 set_output_delay -clock spi_clk -min 0.0 -add_delay [get_ports spi_miso]
 
+# shift_ready, a core_clk flop, gates spi_miso. It rises once, at most five
+# core_clk cycles after rst_n rises, while spi_cs_n is high and the spi_miso
+# register is held at 0 in reset, so spi_miso does not change as it rises;
+# it then holds until the next reset. The bench checks that spi_miso is 0
+# while spi_cs_n is high.
+set_false_path -from [get_cells u_spi.shift_ready*] -to [get_ports spi_miso]
+
 # scan ports
 # In functional mode the scan inputs reach only the unselected arm of each
 # chain's first flop, and the scan outputs show the last flop of each chain,
