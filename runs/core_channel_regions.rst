@@ -103,7 +103,11 @@ adjustment::
 The repair and incremental routes that follow within the stage end with no overflow. Two trials
 that lowered the bands' Metal2 adjustment (0.40 and 0.35) and one that left the columns under the
 TopMetal1 straps out of the bands each still ended with one or more tracks over, elsewhere in the
-bands, so the figure is left at 1 track with its place and cause.
+bands, so the figure is left at 1 track with its place and cause. A fourth trial lowered the placement
+density target from 0.55 to 0.50, to spread the logic that left band A over bands B and C. Its
+global route ends with no overflow, but the spread lengthens the clock tree: make core-clocks gives
+2.077 ns of insertion against the block's budget of 2.0 ns, 0.167 ns between a memory's clock and
+its read registers against 0.15 ns, and 0.342 ns of skew. The density stays at 0.55.
 
 The setup slack after the ECO stage is +0.305 ns, against about +0.56 ns in a trial with only the
 adjustment changed, because the logic that left band A now sits in bands B and C, which are
