@@ -1,0 +1,303 @@
+Surviving mutants of the sign-off draws
+=======================================
+
+The sign-off command draws 30 mutants over all modules and 20 more in control logic, and runs
+the chip testbench against each. In the mutant tables of the last whole sign-off runs of both
+levels (make signoff on a clean checkout of f01873c, runs/make_signoff_1.rst), crx_core's draw
+left 4 survivors of 30 and 5 of 20, and crx_chip's left 3 of 30 and 5 of 20. Each survivor
+below is named by its file, line and change, since the numbers move when the netlist changes.
+
+Two new testbench runs
+----------------------
+
+Core mutant 16 (rtl/crx_rst_mux.sv:8, u_core_rst_sync.u_test_mux.rst1_n stuck at 0) holds the
+register file and boundary registers of crx_core in reset while test_mode is 1. No run kept any
+register across test_mode, because the idle run resets the chip after it. The run test_mode writes
+every register and counter away from its reset value, enables capture, then raises and lowers
+test_mode with rst_n high. Because every reset follows rst_n in test_mode, all registers must read
+back unchanged and capture must stay active.
+
+Core mutant 24 (rtl/crx_detect.sv:220, bit 2 of the constant inverted in ``s2_bin == 5'(b)``) acts
+in pipe 1 on b = 18, which is lane 2, k = 2 (global bin 42). The lag valid flags of that bin then
+move with beat 6 of the frame instead of beat 2. After a clear that ends between those two beats,
+the bin gets its first decision one frame early, from a sample taken while the clear was still
+pending, and its histories in one phase reach SYNC_LENGTH one symbol early. A single lane reset
+never shows this, because its clear (at most 121 cycles) ends well before the lane's window has
+refilled. Lanes are cleared lowest first, though, and a pass of a lane whose reset is still held
+is repeated, so lane 2's clear waits for as long as lane 0 is held in reset. The run lane_clear
+holds lanes 0 and 1, resets lane 2, releases lanes 0 and 1 once lane 2 runs again, and stops all
+lanes about 35 frames later. All lanes are silent, and the pattern is all ones with a length and
+threshold of 8, so every bin raises an edge detection once its histories hold 8 decisions. The
+two pipes take the same beats and clear the same words in the same free cycles, so each detection
+of pipe 0 has a twin in pipe 1, and the sum of DETECT, MERGE, DROP_FULL and DROP_OLD must grow
+by an even number in every trial. The start of each of the 34 trials moves by 9.7 ns, so that
+the clear ends at different beats of a lane 2 frame. On the mutant 10 of the 34 trials end it
+between beats 2 and 6.
+
+Both mutants were applied by hand to a copy of the RTL of 95f3db5 outside the repository and the
+two runs built on it and on the unchanged copy (Verilator, as tests/run_bench.sh builds it).
+
+.. list-table:: The new runs, by hand-applied mutant
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - RTL
+     - test_mode
+     - lane_clear
+     - idle
+   * - unchanged
+     - pass
+     - pass (3350 detections, no odd trial)
+     - pass
+   * - core mutant 16
+     - fail, 15 errors (CONTROL 0x0000, pattern 0xBED6 after test_mode)
+     - pass
+     - pass
+   * - core mutant 24
+     - not run
+     - fail, 10 of 34 trials odd (3360 detections)
+     - not run
+
+The two runs take 0.2 s and 2.3 s of the bench's time.
+
+Mutants that no input can show
+------------------------------
+
+Core mutant 3 (rtl/crx_fft16.sv:375) inverts chan_k[2] on the hold path of ``if (last_valid)``, so
+chan_k[2] toggles in every cycle without a beat. chan_k is not an output of crx_core. It is read
+by the two detection pipes and the rings only, and every read is qualified by a valid bit that
+comes from chan_valid in the same pipeline step. In the pipes s1_k enters the lag valid read
+(used only with s1_valid), the state macro read (enabled by s1_valid), the lag writes (s2_valid)
+and the state writes (s3_valid through sample_write), while the kill and clear logic use the lane
+bits alone and det_bin loads only with a detection. In the ring beat_k[2] goes into the write
+address and write_last, and the macro takes the write address and frame_written counts a frame
+only when write_valid is 1. A cycle with chan_valid = 1 always follows a cycle with last_valid =
+1, in which chan_k was loaded from last_k as in the design. No input sequence can therefore change
+an output.
+
+Core mutant 18 (rtl/crx_playback.sv:268) leaves drain_idle without its reset. The flop loads the
+same function as in the design in every cycle in which the playback clock runs, and crx_capture_ctl
+reads it in the drain state only. The drain state is entered from the run state, when a write of
+CONTROL[0] = 0 arrives. The run state begins with the write that enabled capture and lasts until
+the next write frame, which takes at least 25 spi_clk periods at 10 MHz (about 340 core_clk
+cycles). The datapath reset is released two cycles into the run state, and the playback clock
+runs from the second cycle of the start state on, so drain_idle has been reloaded from its inputs
+hundreds of cycles before the drain state can read it. A core reset and rst_n move the state
+machine to off, where drain_idle is not read. In test_mode the datapath reset follows rst_n alone,
+which only removes resets from this path. No input sequence can therefore change an output.
+
+Chip control mutant 94 (rtl/crx_spi.sv:146) inverts request_new as the condition that loads
+reg_wdata, so the word is loaded in every cycle without a request and kept in the request cycle.
+reg_wdata is used only in the cycle after a request, and hold_wdata, which it loads, changes only
+at the spi_clk edge that flips the request toggle. The toggle needs two core_clk edges to cross and
+one more for the edge detector, so hold_wdata has been stable for at least two cycles before the
+request cycle, and the value loaded one cycle early equals the design's. The next change of
+hold_wdata comes at least 8 spi_clk edges later. This holds because the holding register is stable
+across the crossing, which the proof cannot assume, so the proof stays undecided.
+
+Mutants that a case could show
+------------------------------
+
+The following change outputs for some input sequence, and no case has been written for them yet.
+
+* Chip mutant 0 (rtl/crx_arbiter.sv:350, the age limit of 118 frames stuck at 1 in the candidate
+  logic) lets the arbiter grant a waiting entry older than the limit. Such an entry is freed one
+  per cycle, so the mutant shows only when several waiting entries of one lane pass the limit in
+  one frame and a slot finishes in the few cycles before the last of them is freed.
+* Chip mutant 4 (rtl/crx_pkg.sv:55, bit 4 of ``16 * lane + 16`` inverted) moves the Nyquist alias of
+  the head bin when its k is 0. A detection in bin 0 then opens an entry whose cover lacks bins 15,
+  16 and 17, so a packet at 16 MHz whose first detection lies in bin 0 would be replayed twice.
+  In the merge and alias cases another bin of the packet opens the entry first.
+* Chip mutant 6 (rtl/crx_rst_sync.sv:16, the first flop of lane 2's ADC reset synchronizer stuck
+  at 1) lets lane 2 leave a lane reset one adc_clk2 edge early, so the lane starts one sample
+  earlier. The testbench aligns each lane against the model in all 16 phases and accepts that.
+  Lanes 1 and 2 with one ADC clock and one data stream, reset together, would replay different
+  samples.
+* Chip control mutant 91 (rtl/crx_lane_rx.sv:66, capture_sync stuck at 1 in
+  ``primed & capture_sync`` of lane 2) leaves captured_valid set when capture stops, so the first
+  gated edge after capture restarts writes a stale sample and lane 2 shifts by one sample. The same
+  pair of lanes after capture off and on would show it.
+* Core control mutant 103 and chip control mutant 92 (rtl/crx_replay.sv:150, ``!finish`` stuck at
+  0) keep an abort from staying pending. A lane stop shorter than the record that the framer is
+  issuing, such as an ADC clock paused for just over two frame periods, would end without the
+  aborted record.
+* Core control mutant 105 (rtl/crx_replay.sv:89, take_q stuck at 0 in ``!take_q``) drops the skip
+  of the read guard in the cycle after a record is taken. It aborts a replay whose record is taken
+  as its next sample turns 127 frames old, which needs a replay held at the ring's limit by a busy
+  port.
+* Core control mutant 107 (rtl/crx_fft16.sv:404, bit 2 inverted in lane 0's lane_alive countdown)
+  makes the count from 68 reach 0 after 60 cycles. Lane 0 is then stopped when no frame arrives
+  for 61 to 68 cycles, which a pause of lane 0's ADC clock near one frame period would give, but
+  the slot schedule moves each frame by up to 11 cycles, so the pause has to be swept.
+* Core control mutant 98 (rtl/crx_framer.sv:232, out_valid never reset) is cleared by the first
+  move of the start state, in which the playback clock runs while the datapath is held in reset.
+  Only in test_mode, where the datapath reset follows rst_n, can a start value of 1 survive to a
+  capture, and it then stalls the framer.
+* Chip control mutant 99 (rtl/crx_detect.sv:168, u_detect1.lag2_valid[9] stuck at 1 in the read of
+  old_valid) lets lane 1's bin 25 decide from its first two samples after a reset or clear. That
+  adds one decision in each of two phases, so lane_clear sees two extra detections, an even
+  number. A trial stopped between the two would show it.
+* Chip control mutant 98 (rtl/crx_arbiter.sv:195, bit 0 of entry 6's lane stuck at 0 in the
+  stopped test) checks lane 0 instead of lane 1 for entry 6. Seven open entries with the seventh
+  in lane 1 and a reset of lane 1 would show it.
+
+Table
+-----
+
+.. list-table:: Survivors and verdicts
+   :header-rows: 1
+   :widths: 10 9 8 22 31 20
+
+   * - level
+     - draw
+     - number
+     - module:line
+     - change
+     - verdict
+   * - crx_core
+     - all
+     - 3
+     - crx_fft16.sv:375
+     - chan_k[2] inverted on the hold path of if (last_valid)
+     - argued
+   * - crx_core
+     - all
+     - 16
+     - crx_rst_mux.sv:8
+     - u_core_rst_sync.u_test_mux.rst1_n stuck at 0
+     - caught by test_mode
+   * - crx_core
+     - all
+     - 18
+     - crx_playback.sv:268
+     - drain_idle never reset
+     - argued
+   * - crx_core
+     - all
+     - 24
+     - crx_detect.sv:220
+     - bit 2 of the constant inverted in s2_bin == 5'(b), u_detect1, b = 18
+     - caught by lane_clear
+   * - crx_core
+     - control
+     - 91
+     - crx_detect.sv:365
+     - bit 3 of u_detect1.clear_word stuck at 1 after if (pass_done)
+     - caught by lane_clear
+   * - crx_core
+     - control
+     - 98
+     - crx_framer.sv:232
+     - out_valid never reset
+     - open, test_mode only
+   * - crx_core
+     - control
+     - 103
+     - crx_replay.sv:150
+     - !finish stuck at 0 in abort_pending of u_replay3
+     - open
+   * - crx_core
+     - control
+     - 105
+     - crx_replay.sv:89
+     - take_q stuck at 0 in !take_q of u_replay0
+     - open
+   * - crx_core
+     - control
+     - 107
+     - crx_fft16.sv:404
+     - alive_count[2] inverted in lane 0's decrement
+     - open
+   * - crx_chip
+     - all
+     - 0
+     - crx_arbiter.sv:350
+     - entry_age_next <= WAIT_AGE_LIMIT stuck at 1 in candidate
+     - open
+   * - crx_chip
+     - all
+     - 4
+     - crx_pkg.sv:55
+     - bit 4 of 16 * lane + 16 inverted in head_neighbours_q
+     - open
+   * - crx_chip
+     - all
+     - 6
+     - crx_rst_sync.sv:16
+     - u_clk_rst.g_lane[2].u_adc_rst_sync.meta stuck at 1
+     - open
+   * - crx_chip
+     - control
+     - 91
+     - crx_lane_rx.sv:66
+     - u_lane2.capture_sync stuck at 1 in primed & capture_sync
+     - open
+   * - crx_chip
+     - control
+     - 92
+     - crx_replay.sv:150
+     - !finish stuck at 0 in abort_pending of u_replay0
+     - open
+   * - crx_chip
+     - control
+     - 94
+     - crx_spi.sv:146
+     - request_new inverted as the load condition of reg_wdata
+     - argued
+   * - crx_chip
+     - control
+     - 98
+     - crx_arbiter.sv:195
+     - entry_lane[12] stuck at 0 in lane_stopped[entry_lane[i]]
+     - open
+   * - crx_chip
+     - control
+     - 99
+     - crx_detect.sv:168
+     - u_detect1.lag2_valid[9] stuck at 1 in old_valid
+     - open
+
+Sign-off after the new runs
+---------------------------
+
+Both levels were then run from a copy of 5a31c93 taken with git archive, one after the other,
+with ``signoff run signoff/crx_core.toml --only lock,design,bench,coverage,mutants -j 4 --out
+build/mut_final_core`` and the same for crx_chip (--out build/mut_final_chip). The draws are those
+of the earlier runs, with the same numbers. Lock, design, bench and coverage pass on both levels.
+
+.. code-block:: text
+
+   crx_core  PASS  mutants      2 of 2 items passed, 793 s
+             survivor 3 (all), 18 (all), 98, 103, 105, 107 (control)
+   crx_chip  PASS  mutants      2 of 2 items passed, 832 s
+             survivor 0, 4, 6 (all), 91, 92, 94, 98, 99 (control)
+
+.. list-table:: Mutants caught, before and after
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - level
+     - all, make_signoff_1
+     - all, now
+     - control, make_signoff_1
+     - control, now
+   * - crx_core
+     - 26 of 30
+     - 28 of 30
+     - 15 of 20
+     - 16 of 20
+   * - crx_chip
+     - 27 of 30
+     - 27 of 30
+     - 15 of 20
+     - 15 of 20
+
+Core control mutant 91 is caught by lane_clear as well, because words left uncleared in pipe 1
+keep their decision counts and pipe 1 then detects before pipe 0. At crx_chip the two new runs
+catch no mutant that the other runs missed. The survivors marked open above are reachable, and
+each needs a case of its own that was not written in this work: a pair of lanes with one ADC clock
+and one data stream (chip 6 and 91), a Nyquist packet opened in bin 0 (chip 4), short lane stops
+and a sweep of ADC clock pauses (core 103, 107 and chip 92), seven entries with a lane 1 stop
+(chip 98), and the timing cases of core 105 and chip 0. Core 98 needs test_mode with a start
+state of 1 in the framer, which the functional testbench does not use.
+
