@@ -9,7 +9,7 @@ END UNITS
 MACRO crx_chip
   FOREIGN crx_chip 0 0 ;
   CLASS BLOCK ;
-  SIZE 2500 BY 2500 ;
+  SIZE 2520 BY 2520 ;
   PIN adc_clk0
     DIRECTION INPUT ;
     USE SIGNAL ;
@@ -17,7 +17,7 @@ MACRO crx_chip
     ANTENNAPARTIALMETALSIDEAREA 438.000000 LAYER TopMetal2 ;
     PORT
       LAYER TopMetal2 ;
-        RECT  70 749 140 819 ;
+        RECT  70 755 140 825 ;
     END
   END adc_clk0
   PIN adc_clk1
@@ -27,7 +27,7 @@ MACRO crx_chip
     ANTENNAPARTIALMETALSIDEAREA 438.000000 LAYER TopMetal2 ;
     PORT
       LAYER TopMetal2 ;
-        RECT  70 1673 140 1743 ;
+        RECT  70 1690 140 1760 ;
     END
   END adc_clk1
   PIN adc_clk2
@@ -37,7 +37,7 @@ MACRO crx_chip
     ANTENNAPARTIALMETALSIDEAREA 438.000000 LAYER TopMetal2 ;
     PORT
       LAYER TopMetal2 ;
-        RECT  887 70 957 140 ;
+        RECT  893 70 963 140 ;
     END
   END adc_clk2
   PIN adc_d0[0]
@@ -47,7 +47,7 @@ MACRO crx_chip
     ANTENNAPARTIALMETALSIDEAREA 438.000000 LAYER TopMetal2 ;
     PORT
       LAYER TopMetal2 ;
-        RECT  70 413 140 483 ;
+        RECT  70 415 140 485 ;
     END
   END adc_d0[0]
   PIN adc_d0[1]
@@ -57,7 +57,7 @@ MACRO crx_chip
     ANTENNAPARTIALMETALSIDEAREA 438.000000 LAYER TopMetal2 ;
     PORT
       LAYER TopMetal2 ;
-        RECT  70 497 140 567 ;
+        RECT  70 500 140 570 ;
     END
   END adc_d0[1]
   PIN adc_d0[2]
@@ -67,7 +67,7 @@ MACRO crx_chip
     ANTENNAPARTIALMETALSIDEAREA 438.000000 LAYER TopMetal2 ;
     PORT
       LAYER TopMetal2 ;
-        RECT  70 581 140 651 ;
+        RECT  70 585 140 655 ;
     END
   END adc_d0[2]
   PIN adc_d0[3]
@@ -77,7 +77,7 @@ MACRO crx_chip
     ANTENNAPARTIALMETALSIDEAREA 438.000000 LAYER TopMetal2 ;
     PORT
       LAYER TopMetal2 ;
-        RECT  70 665 140 735 ;
+        RECT  70 670 140 740 ;
     END
   END adc_d0[3]
   PIN adc_d0[4]
@@ -87,7 +87,7 @@ MACRO crx_chip
     ANTENNAPARTIALMETALSIDEAREA 438.000000 LAYER TopMetal2 ;
     PORT
       LAYER TopMetal2 ;
-        RECT  70 833 140 903 ;
+        RECT  70 840 140 910 ;
     END
   END adc_d0[4]
   PIN adc_d0[5]
@@ -97,7 +97,7 @@ MACRO crx_chip
     ANTENNAPARTIALMETALSIDEAREA 438.000000 LAYER TopMetal2 ;
     PORT
       LAYER TopMetal2 ;
-        RECT  70 917 140 987 ;
+        RECT  70 925 140 995 ;
     END
   END adc_d0[5]
   PIN adc_d0[6]
@@ -107,7 +107,7 @@ MACRO crx_chip
     ANTENNAPARTIALMETALSIDEAREA 438.000000 LAYER TopMetal2 ;
     PORT
       LAYER TopMetal2 ;
-        RECT  70 1001 140 1071 ;
+        RECT  70 1010 140 1080 ;
     END
   END adc_d0[6]
   PIN adc_d0[7]
@@ -117,7 +117,7 @@ MACRO crx_chip
     ANTENNAPARTIALMETALSIDEAREA 438.000000 LAYER TopMetal2 ;
     PORT
       LAYER TopMetal2 ;
-        RECT  70 1085 140 1155 ;
+        RECT  70 1095 140 1165 ;
     END
   END adc_d0[7]
   PIN adc_d1[0]
@@ -127,7 +127,7 @@ MACRO crx_chip
     ANTENNAPARTIALMETALSIDEAREA 438.000000 LAYER TopMetal2 ;
     PORT
       LAYER TopMetal2 ;
-        RECT  70 1337 140 1407 ;
+        RECT  70 1350 140 1420 ;
     END
   END adc_d1[0]
   PIN adc_d1[1]
@@ -137,7 +137,7 @@ MACRO crx_chip
     ANTENNAPARTIALMETALSIDEAREA 438.000000 LAYER TopMetal2 ;
     PORT
       LAYER TopMetal2 ;
-        RECT  70 1421 140 1491 ;
+        RECT  70 1435 140 1505 ;
     END
   END adc_d1[1]
   PIN adc_d1[2]
@@ -147,7 +147,7 @@ MACRO crx_chip
     ANTENNAPARTIALMETALSIDEAREA 438.000000 LAYER TopMetal2 ;
     PORT
       LAYER TopMetal2 ;
-        RECT  70 1505 140 1575 ;
+        RECT  70 1520 140 1590 ;
     END
   END adc_d1[2]
   PIN adc_d1[3]
@@ -157,7 +157,7 @@ MACRO crx_chip
     ANTENNAPARTIALMETALSIDEAREA 438.000000 LAYER TopMetal2 ;
     PORT
       LAYER TopMetal2 ;
-        RECT  70 1589 140 1659 ;
+        RECT  70 1605 140 1675 ;
     END
   END adc_d1[3]
   PIN adc_d1[4]
@@ -167,7 +167,7 @@ MACRO crx_chip
     ANTENNAPARTIALMETALSIDEAREA 438.000000 LAYER TopMetal2 ;
     PORT
       LAYER TopMetal2 ;
-        RECT  70 1757 140 1827 ;
+        RECT  70 1775 140 1845 ;
     END
   END adc_d1[4]
   PIN adc_d1[5]
@@ -177,7 +177,7 @@ MACRO crx_chip
     ANTENNAPARTIALMETALSIDEAREA 438.000000 LAYER TopMetal2 ;
     PORT
       LAYER TopMetal2 ;
-        RECT  70 1841 140 1911 ;
+        RECT  70 1860 140 1930 ;
     END
   END adc_d1[5]
   PIN adc_d1[6]
@@ -187,7 +187,7 @@ MACRO crx_chip
     ANTENNAPARTIALMETALSIDEAREA 438.000000 LAYER TopMetal2 ;
     PORT
       LAYER TopMetal2 ;
-        RECT  70 1925 140 1995 ;
+        RECT  70 1945 140 2015 ;
     END
   END adc_d1[6]
   PIN adc_d1[7]
@@ -197,7 +197,7 @@ MACRO crx_chip
     ANTENNAPARTIALMETALSIDEAREA 438.000000 LAYER TopMetal2 ;
     PORT
       LAYER TopMetal2 ;
-        RECT  70 2009 140 2079 ;
+        RECT  70 2030 140 2100 ;
     END
   END adc_d1[7]
   PIN adc_d2[0]
@@ -207,7 +207,7 @@ MACRO crx_chip
     ANTENNAPARTIALMETALSIDEAREA 438.000000 LAYER TopMetal2 ;
     PORT
       LAYER TopMetal2 ;
-        RECT  459 70 529 140 ;
+        RECT  461 70 531 140 ;
     END
   END adc_d2[0]
   PIN adc_d2[1]
@@ -217,7 +217,7 @@ MACRO crx_chip
     ANTENNAPARTIALMETALSIDEAREA 438.000000 LAYER TopMetal2 ;
     PORT
       LAYER TopMetal2 ;
-        RECT  566 70 636 140 ;
+        RECT  569 70 639 140 ;
     END
   END adc_d2[1]
   PIN adc_d2[2]
@@ -227,7 +227,7 @@ MACRO crx_chip
     ANTENNAPARTIALMETALSIDEAREA 438.000000 LAYER TopMetal2 ;
     PORT
       LAYER TopMetal2 ;
-        RECT  673 70 743 140 ;
+        RECT  677 70 747 140 ;
     END
   END adc_d2[2]
   PIN adc_d2[3]
@@ -237,7 +237,7 @@ MACRO crx_chip
     ANTENNAPARTIALMETALSIDEAREA 438.000000 LAYER TopMetal2 ;
     PORT
       LAYER TopMetal2 ;
-        RECT  780 70 850 140 ;
+        RECT  785 70 855 140 ;
     END
   END adc_d2[3]
   PIN adc_d2[4]
@@ -247,7 +247,7 @@ MACRO crx_chip
     ANTENNAPARTIALMETALSIDEAREA 438.000000 LAYER TopMetal2 ;
     PORT
       LAYER TopMetal2 ;
-        RECT  994 70 1064 140 ;
+        RECT  1001 70 1071 140 ;
     END
   END adc_d2[4]
   PIN adc_d2[5]
@@ -257,7 +257,7 @@ MACRO crx_chip
     ANTENNAPARTIALMETALSIDEAREA 438.000000 LAYER TopMetal2 ;
     PORT
       LAYER TopMetal2 ;
-        RECT  1101 70 1171 140 ;
+        RECT  1109 70 1179 140 ;
     END
   END adc_d2[5]
   PIN adc_d2[6]
@@ -267,7 +267,7 @@ MACRO crx_chip
     ANTENNAPARTIALMETALSIDEAREA 438.000000 LAYER TopMetal2 ;
     PORT
       LAYER TopMetal2 ;
-        RECT  1208 70 1278 140 ;
+        RECT  1217 70 1287 140 ;
     END
   END adc_d2[6]
   PIN adc_d2[7]
@@ -277,7 +277,7 @@ MACRO crx_chip
     ANTENNAPARTIALMETALSIDEAREA 438.000000 LAYER TopMetal2 ;
     PORT
       LAYER TopMetal2 ;
-        RECT  1315 70 1385 140 ;
+        RECT  1325 70 1395 140 ;
     END
   END adc_d2[7]
   PIN core_clk
@@ -287,7 +287,7 @@ MACRO crx_chip
     ANTENNAPARTIALMETALSIDEAREA 438.000000 LAYER TopMetal2 ;
     PORT
       LAYER TopMetal2 ;
-        RECT  551 2360 621 2430 ;
+        RECT  554 2380 624 2450 ;
     END
   END core_clk
   PIN host_clk_out
@@ -297,7 +297,7 @@ MACRO crx_chip
     ANTENNAPARTIALMETALSIDEAREA 438.000000 LAYER TopMetal2 ;
     PORT
       LAYER TopMetal2 ;
-        RECT  2360 1213 2430 1283 ;
+        RECT  2380 1221 2450 1291 ;
     END
   END host_clk_out
   PIN host_d[0]
@@ -307,7 +307,7 @@ MACRO crx_chip
     ANTENNAPARTIALMETALSIDEAREA 438.000000 LAYER TopMetal2 ;
     PORT
       LAYER TopMetal2 ;
-        RECT  2360 729 2430 799 ;
+        RECT  2380 733 2450 803 ;
     END
   END host_d[0]
   PIN host_d[1]
@@ -317,7 +317,7 @@ MACRO crx_chip
     ANTENNAPARTIALMETALSIDEAREA 438.000000 LAYER TopMetal2 ;
     PORT
       LAYER TopMetal2 ;
-        RECT  2360 850 2430 920 ;
+        RECT  2380 855 2450 925 ;
     END
   END host_d[1]
   PIN host_d[2]
@@ -327,7 +327,7 @@ MACRO crx_chip
     ANTENNAPARTIALMETALSIDEAREA 438.000000 LAYER TopMetal2 ;
     PORT
       LAYER TopMetal2 ;
-        RECT  2360 971 2430 1041 ;
+        RECT  2380 977 2450 1047 ;
     END
   END host_d[2]
   PIN host_d[3]
@@ -337,7 +337,7 @@ MACRO crx_chip
     ANTENNAPARTIALMETALSIDEAREA 438.000000 LAYER TopMetal2 ;
     PORT
       LAYER TopMetal2 ;
-        RECT  2360 1092 2430 1162 ;
+        RECT  2380 1099 2450 1169 ;
     END
   END host_d[3]
   PIN host_d[4]
@@ -347,7 +347,7 @@ MACRO crx_chip
     ANTENNAPARTIALMETALSIDEAREA 438.000000 LAYER TopMetal2 ;
     PORT
       LAYER TopMetal2 ;
-        RECT  2360 1334 2430 1404 ;
+        RECT  2380 1343 2450 1413 ;
     END
   END host_d[4]
   PIN host_d[5]
@@ -357,7 +357,7 @@ MACRO crx_chip
     ANTENNAPARTIALMETALSIDEAREA 438.000000 LAYER TopMetal2 ;
     PORT
       LAYER TopMetal2 ;
-        RECT  2360 1455 2430 1525 ;
+        RECT  2380 1465 2450 1535 ;
     END
   END host_d[5]
   PIN host_d[6]
@@ -367,7 +367,7 @@ MACRO crx_chip
     ANTENNAPARTIALMETALSIDEAREA 438.000000 LAYER TopMetal2 ;
     PORT
       LAYER TopMetal2 ;
-        RECT  2360 1576 2430 1646 ;
+        RECT  2380 1587 2450 1657 ;
     END
   END host_d[6]
   PIN host_d[7]
@@ -377,7 +377,7 @@ MACRO crx_chip
     ANTENNAPARTIALMETALSIDEAREA 438.000000 LAYER TopMetal2 ;
     PORT
       LAYER TopMetal2 ;
-        RECT  2360 1697 2430 1767 ;
+        RECT  2380 1709 2450 1779 ;
     END
   END host_d[7]
   PIN rst_n
@@ -387,7 +387,7 @@ MACRO crx_chip
     ANTENNAPARTIALMETALSIDEAREA 438.000000 LAYER TopMetal2 ;
     PORT
       LAYER TopMetal2 ;
-        RECT  653 2360 723 2430 ;
+        RECT  657 2380 727 2450 ;
     END
   END rst_n
   PIN scan_en
@@ -397,7 +397,7 @@ MACRO crx_chip
     ANTENNAPARTIALMETALSIDEAREA 438.000000 LAYER TopMetal2 ;
     PORT
       LAYER TopMetal2 ;
-        RECT  857 2360 927 2430 ;
+        RECT  863 2380 933 2450 ;
     END
   END scan_en
   PIN scan_in[0]
@@ -407,7 +407,7 @@ MACRO crx_chip
     ANTENNAPARTIALMETALSIDEAREA 438.000000 LAYER TopMetal2 ;
     PORT
       LAYER TopMetal2 ;
-        RECT  959 2360 1029 2430 ;
+        RECT  966 2380 1036 2450 ;
     END
   END scan_in[0]
   PIN scan_in[1]
@@ -417,7 +417,7 @@ MACRO crx_chip
     ANTENNAPARTIALMETALSIDEAREA 438.000000 LAYER TopMetal2 ;
     PORT
       LAYER TopMetal2 ;
-        RECT  1061 2360 1131 2430 ;
+        RECT  1069 2380 1139 2450 ;
     END
   END scan_in[1]
   PIN scan_in[2]
@@ -427,7 +427,7 @@ MACRO crx_chip
     ANTENNAPARTIALMETALSIDEAREA 438.000000 LAYER TopMetal2 ;
     PORT
       LAYER TopMetal2 ;
-        RECT  1163 2360 1233 2430 ;
+        RECT  1172 2380 1242 2450 ;
     END
   END scan_in[2]
   PIN scan_in[3]
@@ -437,7 +437,7 @@ MACRO crx_chip
     ANTENNAPARTIALMETALSIDEAREA 438.000000 LAYER TopMetal2 ;
     PORT
       LAYER TopMetal2 ;
-        RECT  1265 2360 1335 2430 ;
+        RECT  1275 2380 1345 2450 ;
     END
   END scan_in[3]
   PIN scan_in[4]
@@ -447,7 +447,7 @@ MACRO crx_chip
     ANTENNAPARTIALMETALSIDEAREA 438.000000 LAYER TopMetal2 ;
     PORT
       LAYER TopMetal2 ;
-        RECT  1367 2360 1437 2430 ;
+        RECT  1378 2380 1448 2450 ;
     END
   END scan_in[4]
   PIN scan_out[0]
@@ -457,7 +457,7 @@ MACRO crx_chip
     ANTENNAPARTIALMETALSIDEAREA 438.000000 LAYER TopMetal2 ;
     PORT
       LAYER TopMetal2 ;
-        RECT  1469 2360 1539 2430 ;
+        RECT  1481 2380 1551 2450 ;
     END
   END scan_out[0]
   PIN scan_out[1]
@@ -467,7 +467,7 @@ MACRO crx_chip
     ANTENNAPARTIALMETALSIDEAREA 438.000000 LAYER TopMetal2 ;
     PORT
       LAYER TopMetal2 ;
-        RECT  1571 2360 1641 2430 ;
+        RECT  1584 2380 1654 2450 ;
     END
   END scan_out[1]
   PIN scan_out[2]
@@ -477,7 +477,7 @@ MACRO crx_chip
     ANTENNAPARTIALMETALSIDEAREA 438.000000 LAYER TopMetal2 ;
     PORT
       LAYER TopMetal2 ;
-        RECT  1673 2360 1743 2430 ;
+        RECT  1687 2380 1757 2450 ;
     END
   END scan_out[2]
   PIN scan_out[3]
@@ -487,7 +487,7 @@ MACRO crx_chip
     ANTENNAPARTIALMETALSIDEAREA 438.000000 LAYER TopMetal2 ;
     PORT
       LAYER TopMetal2 ;
-        RECT  1775 2360 1845 2430 ;
+        RECT  1790 2380 1860 2450 ;
     END
   END scan_out[3]
   PIN scan_out[4]
@@ -497,7 +497,7 @@ MACRO crx_chip
     ANTENNAPARTIALMETALSIDEAREA 438.000000 LAYER TopMetal2 ;
     PORT
       LAYER TopMetal2 ;
-        RECT  1877 2360 1947 2430 ;
+        RECT  1893 2380 1963 2450 ;
     END
   END scan_out[4]
   PIN spi_clk
@@ -507,7 +507,7 @@ MACRO crx_chip
     ANTENNAPARTIALMETALSIDEAREA 438.000000 LAYER TopMetal2 ;
     PORT
       LAYER TopMetal2 ;
-        RECT  1636 70 1706 140 ;
+        RECT  1649 70 1719 140 ;
     END
   END spi_clk
   PIN spi_cs_n
@@ -517,7 +517,7 @@ MACRO crx_chip
     ANTENNAPARTIALMETALSIDEAREA 438.000000 LAYER TopMetal2 ;
     PORT
       LAYER TopMetal2 ;
-        RECT  1743 70 1813 140 ;
+        RECT  1757 70 1827 140 ;
     END
   END spi_cs_n
   PIN spi_miso
@@ -527,7 +527,7 @@ MACRO crx_chip
     ANTENNAPARTIALMETALSIDEAREA 438.000000 LAYER TopMetal2 ;
     PORT
       LAYER TopMetal2 ;
-        RECT  1957 70 2027 140 ;
+        RECT  1973 70 2043 140 ;
     END
   END spi_miso
   PIN spi_mosi
@@ -537,7 +537,7 @@ MACRO crx_chip
     ANTENNAPARTIALMETALSIDEAREA 438.000000 LAYER TopMetal2 ;
     PORT
       LAYER TopMetal2 ;
-        RECT  1850 70 1920 140 ;
+        RECT  1865 70 1935 140 ;
     END
   END spi_mosi
   PIN test_mode
@@ -547,7 +547,7 @@ MACRO crx_chip
     ANTENNAPARTIALMETALSIDEAREA 438.000000 LAYER TopMetal2 ;
     PORT
       LAYER TopMetal2 ;
-        RECT  755 2360 825 2430 ;
+        RECT  760 2380 830 2450 ;
     END
   END test_mode
   PIN IOVDD
@@ -555,23 +555,23 @@ MACRO crx_chip
     USE POWER ;
     PORT
       LAYER TopMetal2 ;
-        RECT  70 2093 140 2163 ;
+        RECT  70 2115 140 2185 ;
     END
     PORT
       LAYER TopMetal2 ;
-        RECT  2064 70 2134 140 ;
+        RECT  2081 70 2151 140 ;
     END
     PORT
       LAYER TopMetal2 ;
-        RECT  347 2360 417 2430 ;
+        RECT  348 2380 418 2450 ;
     END
     PORT
       LAYER TopMetal2 ;
-        RECT  2360 2060 2430 2130 ;
+        RECT  2380 2075 2450 2145 ;
     END
     PORT
       LAYER TopMetal2 ;
-        RECT  2360 366 2430 436 ;
+        RECT  2380 367 2450 437 ;
     END
   END IOVDD
   PIN IOVSS
@@ -579,23 +579,23 @@ MACRO crx_chip
     USE GROUND ;
     PORT
       LAYER TopMetal2 ;
-        RECT  70 329 140 399 ;
+        RECT  70 330 140 400 ;
     END
     PORT
       LAYER TopMetal2 ;
-        RECT  352 70 422 140 ;
+        RECT  353 70 423 140 ;
     END
     PORT
       LAYER TopMetal2 ;
-        RECT  2081 2360 2151 2430 ;
+        RECT  2099 2380 2169 2450 ;
     END
     PORT
       LAYER TopMetal2 ;
-        RECT  2360 1939 2430 2009 ;
+        RECT  2380 1953 2450 2023 ;
     END
     PORT
       LAYER TopMetal2 ;
-        RECT  2360 487 2430 557 ;
+        RECT  2380 489 2450 559 ;
     END
   END IOVSS
   PIN VDD
@@ -603,19 +603,19 @@ MACRO crx_chip
     USE POWER ;
     PORT
       LAYER TopMetal2 ;
-        RECT  70 1169 140 1239 ;
+        RECT  70 1180 140 1250 ;
     END
     PORT
       LAYER TopMetal2 ;
-        RECT  1422 70 1492 140 ;
+        RECT  1433 70 1503 140 ;
     END
     PORT
       LAYER TopMetal2 ;
-        RECT  449 2360 519 2430 ;
+        RECT  451 2380 521 2450 ;
     END
     PORT
       LAYER TopMetal2 ;
-        RECT  2360 608 2430 678 ;
+        RECT  2380 611 2450 681 ;
     END
   END VDD
   PIN VSS
@@ -623,36 +623,36 @@ MACRO crx_chip
     USE GROUND ;
     PORT
       LAYER TopMetal2 ;
-        RECT  70 1253 140 1323 ;
+        RECT  70 1265 140 1335 ;
     END
     PORT
       LAYER TopMetal2 ;
-        RECT  1529 70 1599 140 ;
+        RECT  1541 70 1611 140 ;
     END
     PORT
       LAYER TopMetal2 ;
-        RECT  1979 2360 2049 2430 ;
+        RECT  1996 2380 2066 2450 ;
     END
     PORT
       LAYER TopMetal2 ;
-        RECT  2360 1818 2430 1888 ;
+        RECT  2380 1831 2450 1901 ;
     END
   END VSS
   OBS
     LAYER Metal1 ;
-     RECT  0 0 2500 2500 ;
+     RECT  0 0 2520 2520 ;
     LAYER Metal2 ;
-     RECT  0 0 2500 2500 ;
+     RECT  0 0 2520 2520 ;
     LAYER Metal3 ;
-     RECT  0 0 2500 2500 ;
+     RECT  0 0 2520 2520 ;
     LAYER Metal4 ;
-     RECT  0 0 2500 2500 ;
+     RECT  0 0 2520 2520 ;
     LAYER Metal5 ;
-     RECT  0 0 2500 2500 ;
+     RECT  0 0 2520 2520 ;
     LAYER TopMetal1 ;
-     RECT  0 0 2500 2500 ;
+     RECT  0 0 2520 2520 ;
     LAYER TopMetal2 ;
-     RECT  70 70 2430 2430 ;
+     RECT  70 70 2450 2450 ;
   END
 END crx_chip
 END LIBRARY

@@ -141,10 +141,10 @@ set_input_delay 2.5000 -clock [get_clocks {adc_clk2_pin}] -min -add_delay [get_p
 set_input_delay 13.1000 -clock [get_clocks {adc_clk2_pin}] -max -add_delay [get_ports {adc_d2[7]}]
 set_input_delay 2.5000 -clock [get_clocks {adc_clk2_pin}] -clock_fall -min -add_delay [get_ports {adc_d2[7]}]
 set_input_delay 13.1000 -clock [get_clocks {adc_clk2_pin}] -clock_fall -max -add_delay [get_ports {adc_d2[7]}]
-set_input_delay 0.0000 -clock [get_clocks {spi_clk}] -min -add_delay [get_ports {spi_cs_n}]
-set_input_delay 45.0000 -clock [get_clocks {spi_clk}] -max -add_delay [get_ports {spi_cs_n}]
-set_input_delay 0.0000 -clock [get_clocks {spi_clk}] -min -add_delay [get_ports {spi_mosi}]
-set_input_delay 45.0000 -clock [get_clocks {spi_clk}] -max -add_delay [get_ports {spi_mosi}]
+set_input_delay 0.0000 -clock [get_clocks {spi_clk}] -clock_fall -min -add_delay [get_ports {spi_cs_n}]
+set_input_delay 45.0000 -clock [get_clocks {spi_clk}] -clock_fall -max -add_delay [get_ports {spi_cs_n}]
+set_input_delay 0.0000 -clock [get_clocks {spi_clk}] -clock_fall -min -add_delay [get_ports {spi_mosi}]
+set_input_delay 45.0000 -clock [get_clocks {spi_clk}] -clock_fall -max -add_delay [get_ports {spi_mosi}]
 set_output_delay -2.0000 -clock [get_clocks {host_clk_out}] -min -add_delay [get_ports {host_d[0]}]
 set_output_delay 3.0000 -clock [get_clocks {host_clk_out}] -max -add_delay [get_ports {host_d[0]}]
 set_output_delay -2.0000 -clock [get_clocks {host_clk_out}] -clock_fall -min -add_delay [get_ports {host_d[0]}]
@@ -179,12 +179,6 @@ set_output_delay -2.0000 -clock [get_clocks {host_clk_out}] -clock_fall -min -ad
 set_output_delay 3.0000 -clock [get_clocks {host_clk_out}] -clock_fall -max -add_delay [get_ports {host_d[7]}]
 set_output_delay 0.0000 -clock [get_clocks {spi_clk}] -min -add_delay [get_ports {spi_miso}]
 set_output_delay 35.0000 -clock [get_clocks {spi_clk}] -max -add_delay [get_ports {spi_miso}]
-set_multicycle_path -hold\
-    -from [get_ports {spi_cs_n}]\
-    -fall_to [get_clocks {spi_clk}] 1
-set_multicycle_path -setup\
-    -from [get_ports {spi_cs_n}]\
-    -fall_to [get_clocks {spi_clk}] 2
 set_max_delay -ignore_clock_latency\
     -from [get_clocks {adc_clk0}]\
     -to [get_clocks {adc_clk1}] 7.3520
@@ -282,6 +276,9 @@ set_false_path -hold\
            [get_ports {scan_out[2]}]\
            [get_ports {scan_out[3]}]\
            [get_ports {scan_out[4]}]]
+set_false_path\
+    -from [get_cells {u_spi.shift_ready$_DFF_PN0_}]\
+    -to [get_ports {spi_miso}]
 ###############################################################################
 # Environment
 ###############################################################################
@@ -346,3 +343,4 @@ set_timing_derate -late 1.0500
 ###############################################################################
 # Design Rules
 ###############################################################################
+set_max_transition -clock_path 0.3000 [get_clocks {core_clk}]
