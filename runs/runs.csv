@@ -60,3 +60,6 @@ chip_signoff_1,crx_chip,sign-off,0.837,0.000,0.095,,density,94773,,2026-12-21 13
 make_signoff_1,crx_core,sign-off,0.754,0.000,0.065,,0,806660,,2026-12-21 15:23,f01873c,"make signoff from a clean checkout: SIGNOFF PASS; mutants 26 of 30, coverage 99.7/99.0%, IR 0.03%, 67.5 mW (runs/make_signoff_1.rst)"
 make_signoff_1,crx_chip,sign-off,1.417,0.000,0.087,,0,97473,,2026-12-21 15:59,f01873c,"make signoff from a clean checkout: 27 checks pass, density included; routing top_layer open as a tool row; the unused drc and gatesim rows then removed; flat timing, scan, reset check and chip figures pass; flat utilization 54.2% (runs/make_signoff_1.rst)"
 chip_signoff_2,crx_chip,sign-off,1.417,0.000,0.087,,0,97473,,2026-12-21 16:40,1b8f56e,"whole sign-off on the layouts of make_signoff_1 with the unused pending rows removed: SIGNOFF OPEN, 29 passed, routing top_layer open on its tool row; record passes"
+core_regions_1,crx_core,route,0.305,0.000,0.058,1,0,,,2026-12-21 17:32,d3fe977,"band A a placement region for rings 0 to 3, channel and strip adjustments at 0: global route overflow 618 to 1 track (one band gcell with free tracks), 381 to 272 nets across the stacked ring rows; figures after the ECO stage; make core-clocks skew 0.289 ns (runs/core_channel_regions.rst)"
+core_density_trial,crx_core,route,0.519,0.000,0.103,0,0,,,2026-12-21 18:12,39a0899 (trial copy),"placement density 0.50 in a copy: no global route overflow, but make core-clocks misses the block's insertion (2.077 ns) and memory leaf (0.167 ns) budgets; not adopted"
+chip_resize_1,crx_chip,route,0.442,0.000,0.093,,0,,,2026-12-21 18:20,e64874c,"core 1820.16 x 1821.96 um on a 2.52 mm die, core_clk clock-path slew limit 0.3 ns, SPI inputs from the falling edge: flat utilization 52.80%, flat core tree 2.994 ns and 0.384 ns, chip-clocks and SPI capture met at both corners; flat func setup and fast hold shown"

@@ -1,0 +1,58 @@
+crx_chip core tree on the 2.52 mm die: the block's latency at a real edge
+=========================================================================
+
+The first build of crx_chip on the 2.52 mm die (8a81392 with the SPI slave's RTL change then in
+progress in the working folder, crx_core of d3fe977) missed the core tree's
+insertion target of 3.5 ns from the pad. ``make chip-clocks`` at slow::
+
+   CORE slow  309 chip registers 3.271 to 3.561, crx_core pin 1.778 (slew 0.046), its registers 2.256 to 3.433
+   FIGURE slow  core_insertion                  3.561  <= 3.500  FAIL
+
+make_signoff_1 had 2.835 to 3.033 ns at the chip registers and 1.248 ns at crx_core's clock pin.
+The whole tree had moved about 0.5 ns later, the registers nearest the pad included: the register
+u_lane1.u_fifo.read_bin[2], 300 um from the core_clk pad, sat behind ten inverters and six buffers
+of delay, and crx_core's pin behind a chain of six inv_2 cells.
+
+Diagnosis
+---------
+
+The tree builder's own report gave the tree's latency as 1777 to 3889 ps. 3889 ps is the pin's
+1777 ps plus 2112 ps, the last entry of crx_core's max_clock_tree_path table, which the block's view
+gives against the slew at its clock pin up to 2.5 ns. The built tree drives the pin with 0.046 ns,
+at which the table gives 1.63 ns. The builder had taken the block's latency at the table's far end,
+and delayed every chip register and the block's pin to meet it. Builds in scratch copies moved the
+tree's span but not its cause:
+
+======================================================== ====================== ==============
+build (scratch copies, tree stage)                       tree builder's latency after routing
+                                                         (ps)                   (slow, ns)
+======================================================== ====================== ==============
+8a81392                                                  1777 to 3889           3.561
+crx_core views of 8dddac1 on the new die                 1698 to 3815
+new views on the 2.5 mm die                              1801 to 3829
+functional constraints of 8dddac1                        2180 to 4250
+core_clk pad moved to the middle of the north side       1952 to 3994           3.657
+tree skew bound 0.5 ns in place of 0.25 ns               1777 to 3889           3.561
+slew limit of 0.3 ns on core_clk's clock path            1523 to 3478           3.199
+======================================================== ====================== ==============
+
+Fix
+---
+
+constraints/crx_chip.sdc limits the slew on core_clk's clock path to 0.3 ns (6338bee). The tree
+builder then takes the block's latency at that edge or below it, and the tree is no later than the
+block needs. No clock pin exceeds the limit; the only slew faults left are the nine host and five
+scan output pads into 10 pF, which the sign-off configuration lists.
+
+========================================= ================= ==================
+figure                                    8a81392           e64874c
+========================================= ================= ==================
+chip-clocks core insertion, slow          3.561 ns          2.911 ns
+chip-clocks core insertion, fast          1.500 ns          1.276 ns
+flat core tree insertion and skew, slow   3.561, 0.351 ns   2.994, 0.384 ns
+flat core tree insertion and skew, fast   1.519, 0.130 ns   1.311, 0.178 ns
+host port spread, slow and fast           0.618, 0.506 ns   0.824, 0.534 ns
+========================================= ================= ==================
+
+The e64874c figures come from ``make chip-clocks`` and ``make flat-timing`` on the build in the
+working folder. The sign-off command was not run on these builds; it runs in make signoff.
