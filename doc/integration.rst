@@ -302,7 +302,7 @@ that both ends lie at the north edge beside the block's scan ports. The same
 four chains shift alone at the block's ports in 1,641 to 1,642 cycles. Chain
 3 leaves crx_core through a lockup latch into the falling-edge host flops,
 then the rising-edge host flops, a second lockup latch and the chip's
-core_clk flops, 336 chip flops in all. Chain 4 starts at its pad and runs
+core_clk flops, 337 chip flops in all. Chain 4 starts at its pad and runs
 through the falling-edge segments of adc_clk0, adc_clk1, adc_clk2 and
 spi_clk and then through their rising-edge segments. The lockup latches are
 sg13g2_dllrq_1 with their reset tied high. One sits between segments of
@@ -375,6 +375,82 @@ cells of the same name for them. crx_chip's fill lies in its own top cell:
 the kit's metal fill, Activ and GatPoly tiles in the free area, and Metal2 to
 Metal5 tiles over crx_core that keep 0.45 um from the block's metal. The
 block's timing views do not include that floating metal.
+
+Building from the repository
+============================
+
+Every result rebuilds from a checkout with the installed tools. ``make ci``
+is the landing test: the model checks, the unit benches, the sign-off command
+on the sources of both levels (lock, design description and bench, with
+coverage and mutants on the chip bench), the crx_core flow through placement
+with its checks and the equivalence proof of its netlist, the early sign-off
+of both levels and the document build. ``make signoff`` rebuilds every level
+from the sources to GDS and its views, runs the sign-off command on each, and
+then the project's own checks. Each step runs even when an earlier one fails,
+and the last line counts them.
+
+.. list-table:: Other targets
+   :header-rows: 1
+   :widths: 36 64
+
+   * - target
+     - what it does
+   * - ``make model``
+     - the two Murphi models of the arbiter (outside CI, about five minutes)
+   * - ``make bench``
+     - builds the chip bench and runs its eleven runs
+   * - ``make core-gds core-views``
+     - takes crx_core to GDS and writes its views for the chip
+   * - ``make chip-gds chip-fill``
+     - takes crx_chip to GDS with crx_core as a block, then fills it
+   * - ``make core-clocks chip-clocks flat-timing``
+     - the clock trees of crx_core, the chip's clock and port figures, and
+       timing over both levels
+   * - ``make chip-spi-timing``
+     - the SPI capture slack at both corners
+   * - ``make power``
+     - idle and full-load standard-cell power from the bench's activity
+   * - ``make scan-sim scan-sim-chip xcheck xcheck-netlist``
+     - scan shift simulation of both levels and the four-state reset check
+   * - ``make core-crossings``
+     - the nets across crx_core's stacked ring rows, by unit and bus
+   * - ``make views views-check pad-order pad-order-check``
+     - the hand-off views and the pad order, and their checks
+   * - ``make chip-picture``
+     - the README's picture, drawn from the filled GDS
+
+.. list-table:: Folders of the repository
+   :header-rows: 1
+   :widths: 20 80
+
+   * - folder
+     - contents
+   * - rtl/
+     - SystemVerilog, one module per file
+   * - model/
+     - the Python reference model and the Murphi models
+   * - tb/, tests/
+     - the chip testbench, unit benches and their vectors (tests/cases,
+       written by their generators)
+   * - constraints/
+     - SDC by level and mode
+   * - flow/
+     - floorplan, power grid, scan, placement, clock tree, routing, view and
+       report scripts of each level
+   * - verify/
+     - the project's own checks: scan shift, reset X check, flat timing,
+       power
+   * - signoff/
+     - sign-off configurations, the locked limits and the pending list
+   * - views/
+     - the committed text views of both levels
+   * - runs/
+     - the table of runs and a record of each run that decided something
+   * - doc/
+     - specification, interface, design review, integration notes, pad
+       order and pictures
+   * - tools/
+     - everything that names the team's tools
 
 Power
 =====

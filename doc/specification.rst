@@ -1498,8 +1498,9 @@ Scan replaces all flops. The flops are swapped for their scan twins after
 the floorplan and the chains are stitched by placement after the first
 global placement, in both levels. Chains 0 to 3 run through crx_core on its
 scan ports. Chain 3 leaves crx_core, passes a lockup latch, the nine
-falling-edge flops of the host port and then the rising core_clk flops of
-crx_chip, and ends on the scan_out[3] pad. Chain 4 starts at the scan_in[4]
+falling-edge flops of the host port and the rising host flops, a second
+lockup latch and then the rising core_clk flops of crx_chip, and ends on
+the scan_out[3] pad. Chain 4 starts at the scan_in[4]
 pad and runs through the falling-edge segments of adc_clk0, adc_clk1,
 adc_clk2 and spi_clk and then their rising-edge segments, and ends on the
 scan_out[4] pad. Falling-edge flops come before the rising ones, because a
@@ -1519,8 +1520,8 @@ replaces the tie.
    * - 0 to 2
      - crx_core flops
    * - 3
-     - crx_core flops, then one lockup latch and 336 chip flops on host_clk,
-       host_clk_q and core_clk
+     - crx_core flops, then two lockup latches and 337 chip flops on
+       host_clk, host_clk_q and core_clk
    * - 4
      - 625 flops of adc_clk0, adc_clk1, adc_clk2 and spi_clk with 6 lockup
        latches
