@@ -7,7 +7,7 @@ include $(ROOT)/model/murphi/model.mk
 include $(ROOT)/flow/views.mk
 
 .PHONY: ci test units model-checks bench docs signoff-rtl signoff-rtl-core early \
-  place signoff signoff-core signoff-chip scan-sim-chip flat-utilization
+  place signoff signoff-core signoff-chip scan-sim-chip flat-utilization exit-figures
 
 # the landing test: every step runs, and the last line counts them
 ci test:
@@ -53,6 +53,13 @@ signoff:
 	$(ROOT)/scripts/run_steps.sh core-gds core-views core-equivalence-routed core-clocks chip-gds chip-fill views \
 	  signoff-core signoff-chip flat-timing power chip-clocks chip-spi-timing chip-signal-layers scan-sim scan-sim-chip xcheck xcheck-netlist flat-utilization \
 	  views-check pad-order-check core-crossings
+
+# the exit-criteria figures of this checkout's build, as a table for the integration notes
+# (doc/exit_figures.rst) and for the README (build/exit_figures.md); EXIT_RUN names the run
+EXIT_RUN ?= working folder
+exit-figures:
+	python3 $(ROOT)/verify/exit_figures.py --build $(ROOT)/build --run "$(EXIT_RUN)" \
+	  --commit $$(git -C $(ROOT) rev-parse --short HEAD) --rst $(ROOT)/doc/exit_figures.rst --markdown $(ROOT)/build/exit_figures.md
 
 signoff-core:
 	cd $(ROOT) && signoff run signoff/crx_core.toml -j 8 $(SIGNOFF_ARGS)

@@ -497,166 +497,20 @@ and does not analyse IOVDD and IOVSS, which feed no logic cell.
 Exit-criteria figures
 =====================
 
-The ADC figures are per lane, from the pad to the capture flops. The capture
-slack is the worse of the rising (I) and falling (Q) edges. The host port
+The ADC figures are per lane, from the pad to the capture flops, and the
+capture slack is given for the I flops on the rising edge and the Q flops on
+the falling edge. The host port
 delays run from the divider's clock pin to each pad, and each pin's range
 covers its four arcs (rising and falling output from each clock edge). All
 figures use extracted parasitics.
 
-.. list-table:: Exit-criteria figures
-   :header-rows: 1
-   :widths: 38 14 12 12 24
-
-   * - figure
-     - target
-     - slow
-     - fast
-     - make target, run
-   * - lane 0 capture setup slack, both edges
-     - at least 0
-     - 1.714 ns
-     - 1.867 ns
-     - chip-clocks, make_signoff_1
-   * - lane 1 capture setup slack, both edges
-     - at least 0
-     - 1.387 ns
-     - 1.722 ns
-     - chip-clocks, make_signoff_1
-   * - lane 2 capture setup slack, both edges
-     - at least 0
-     - 2.042 ns
-     - 2.010 ns
-     - chip-clocks, make_signoff_1
-   * - lane 0 capture hold slack, both edges
-     - at least 0
-     - 1.535 ns
-     - 2.043 ns
-     - chip-clocks, make_signoff_1
-   * - lane 1 capture hold slack, both edges
-     - at least 0
-     - 1.786 ns
-     - 2.162 ns
-     - chip-clocks, make_signoff_1
-   * - lane 2 capture hold slack, both edges
-     - at least 0
-     - 1.155 ns
-     - 1.884 ns
-     - chip-clocks, make_signoff_1
-   * - lane 0 data pad-to-flop spread
-     - at most 0.8 ns
-     - 0.699 ns
-     - 0.286 ns
-     - chip-clocks, make_signoff_1
-   * - lane 1 data pad-to-flop spread
-     - at most 0.8 ns
-     - 0.694 ns
-     - 0.284 ns
-     - chip-clocks, make_signoff_1
-   * - lane 2 data pad-to-flop spread
-     - at most 0.8 ns
-     - 0.700 ns
-     - 0.287 ns
-     - chip-clocks, make_signoff_1
-   * - host_d[0] output delay
-     -
-     - 7.373 to 7.703 ns
-     - 2.856 to 3.247 ns
-     - chip-clocks, make_signoff_1
-   * - host_d[1] output delay
-     -
-     - 7.282 to 7.626 ns
-     - 2.823 to 3.216 ns
-     - chip-clocks, make_signoff_1
-   * - host_d[2] output delay
-     -
-     - 7.317 to 7.677 ns
-     - 2.833 to 3.238 ns
-     - chip-clocks, make_signoff_1
-   * - host_d[3] output delay
-     -
-     - 7.331 to 7.635 ns
-     - 2.841 to 3.224 ns
-     - chip-clocks, make_signoff_1
-   * - host_d[4] output delay
-     -
-     - 7.260 to 7.680 ns
-     - 2.798 to 3.239 ns
-     - chip-clocks, make_signoff_1
-   * - host_d[5] output delay
-     -
-     - 7.152 to 7.510 ns
-     - 2.766 to 3.174 ns
-     - chip-clocks, make_signoff_1
-   * - host_d[6] output delay
-     -
-     - 7.067 to 7.422 ns
-     - 2.728 to 3.137 ns
-     - chip-clocks, make_signoff_1
-   * - host_d[7] output delay
-     -
-     - 7.127 to 7.528 ns
-     - 2.763 to 3.167 ns
-     - chip-clocks, make_signoff_1
-   * - host_clk_out output delay
-     -
-     - 7.023 to 7.620 ns
-     - 2.716 to 3.171 ns
-     - chip-clocks, make_signoff_1
-   * - host port spread of the nine delays
-     - at most 1.0 ns
-     - 0.680 ns
-     - 0.531 ns
-     - chip-clocks, make_signoff_1
-   * - lane 0 ADC tree insertion and skew
-     - at most 3.5 and 0.5 ns
-     - 2.009, 0.024 ns
-     - 0.876, 0.015 ns
-     - chip-clocks, make_signoff_1
-   * - lane 1 ADC tree insertion and skew
-     - at most 3.5 and 0.5 ns
-     - 1.753, 0.137 ns
-     - 0.755, 0.057 ns
-     - chip-clocks, make_signoff_1
-   * - lane 2 ADC tree insertion and skew
-     - at most 3.5 and 0.5 ns
-     - 2.384, 0.059 ns
-     - 1.032, 0.020 ns
-     - chip-clocks, make_signoff_1
-   * - core tree insertion and skew from the core_clk pad, flat over both
-       levels
-     - at most 3.5 and 0.7 ns
-     - 3.191, 0.386 ns
-     - 1.398, 0.186 ns
-     - flat-timing, make_signoff_1
-   * - crx_core's own tree insertion and skew
-     - at most 2.0 and 0.35 ns
-     - 1.978, 0.367 ns
-     - 0.867, 0.175 ns
-     - core-clocks, make_signoff_1
-   * - crx_core's own tree insertion and skew
-     - at most 2.0 and 0.35 ns
-     - 1.787, 0.289 ns
-     - not recorded
-     - core-clocks, core_channel_regions (d3fe977)
-   * - idle standard-cell power
-     -
-     - 5.181 mW, typical
-     -
-     - power, make_signoff_1
-   * - full-load standard-cell power
-     -
-     - 58.133 mW, typical
-     -
-     - power, make_signoff_1
-   * - idle over full-load standard-cell power
-     - at most 15%
-     - 8.9%, typical
-     -
-     - power, make_signoff_1
+.. include:: exit_figures.rst
 
 The flat core tree figures leave out the five root gate enable registers,
 which sit on the ungated trunk by design. The power figures come from the
-bench's idle and sustained workload runs at the typical corner.
+bench's idle and sustained workload runs at the typical corner. The table is
+written by verify/exit_figures.py (``make exit-figures``) from the reports of
+the run it names.
 
 Routing tool row
 ================
