@@ -3,6 +3,12 @@ foreach lib $::env(SLOW_LIBS) { read_liberty -corner slow $lib }
 foreach lib $::env(FAST_LIBS) { read_liberty -corner fast $lib }
 read_db $::env(DATABASE)
 set_thread_count $::env(THREADS)
+
+# Band A's placement region has held its cells through placement and routing.
+# The routed database carries it no further, because OpenROAD's
+# check_placement stops with an index error on a region of two boxes.
+foreach group [[ord::get_db_block] getGroups] { odb::dbGroup_destroy $group }
+foreach region [[ord::get_db_block] getRegions] { odb::dbRegion_destroy $region }
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
