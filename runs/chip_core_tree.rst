@@ -56,3 +56,34 @@ host port spread, slow and fast           0.618, 0.506 ns   0.824, 0.534 ns
 
 The e64874c figures come from ``make chip-clocks`` and ``make flat-timing`` on the build in the
 working folder. The sign-off command was not run on these builds; it runs in make signoff.
+
+The limit does not hold the figure on every build
+--------------------------------------------------
+
+The ECO stage of 1d16b81 changed crx_core's layout slightly (hold buffers placed without the region),
+and the chip rebuilt on the new views came out 0.5 ns later again::
+
+   CORE slow  309 chip registers 3.212 to 3.362, crx_core pin 1.760 (slew 0.118), its registers 2.278 to 3.454
+   FIGURE func  slow  core_insertion        3.537  <= 3.500  FAIL
+
+The tree builder's estimate was 1974 to 3885 ps: it still took about 1.9 ns for the block, the
+table's value at a slew near 1 ns, although it keeps the pin's real slew at 0.118 ns. Its estimate of
+the farthest chip registers sets the target, and the block's pin is delayed to meet it; after
+routing the chip registers come out earlier than estimated, and the block's latest registers, at the
+pin's arrival plus its real latency, set the insertion. The farthest core_clk registers were the
+SPI bridge's and crx_core's register port flops at the south-east corner, 3.25 mm from the core_clk
+pad at the north-west. Two scratch builds on the same views moved them nearer:
+
+============================================================ ====================== ==============
+build (scratch copies of c4ac9b0)                            tree builder's latency chip-clocks
+                                                             (ps)                   core insertion
+============================================================ ====================== ==============
+c4ac9b0 as built                                             1974 to 3885           3.454 ns
+SPI pads at the west end of the south side                   1940 to 3841           3.468 ns
+the same, and core_clk in the middle of the north side        1678 to 3661           3.426 ns
+============================================================ ====================== ==============
+
+Neither clears the flat figure with room, so neither was adopted. The miss stands in signoff/pending
+as flat_core_insertion. The cause is the delay the tree builder puts in front of crx_core's pin; a
+scripted step after the tree that trims that branch until the block's latest registers meet the chip
+registers' latest is the next fix.
