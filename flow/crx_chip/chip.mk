@@ -50,7 +50,7 @@ CHIP_SYNTH_INPUTS = $(addprefix $(CHIP_ROOT)/,$(CHIP_RTL)) $(CHIP_SDC) $(CHIP_TO
 CHIP_FLOORPLAN_INPUTS = $(addprefix $(CHIP_FLOW)/,config.mk pads.tcl scan_replace.tcl floorplan.tcl capture.tcl pdn.tcl) \
   $(addprefix $(CHIP_ROOT)/flow/crx_core/,tracks.tcl layers.tcl rows.tcl)
 CHIP_PLACE_INPUTS = $(CHIP_FLOW)/config.mk $(CHIP_FLOW)/scan_stitch.tcl $(CHIP_FLOW)/place_prep.tcl $(CHIP_ROOT)/flow/crx_core/place_repair.tcl
-CHIP_CTS_INPUTS = $(addprefix $(CHIP_FLOW)/,cts.mk clock_balance.tcl host_balance.tcl host_delays.tcl mode_repair.tcl) $(CHIP_SDC) \
+CHIP_CTS_INPUTS = $(addprefix $(CHIP_FLOW)/,cts.mk clock_balance.tcl core_pin_balance.tcl host_balance.tcl host_delays.tcl mode_repair.tcl) $(CHIP_SDC) \
   $(CHIP_ROOT)/constraints/crx_chip_shift.sdc $(CHIP_TOOLS_DIR)/chip_layout.mk
 CHIP_GRT_INPUTS = $(addprefix $(CHIP_FLOW)/,route.mk route_prep.tcl)
 CHIP_ROUTE_INPUTS = $(CHIP_FLOW)/route.mk
@@ -182,7 +182,11 @@ chip-early: $(CHIP_BUILD)/crx_chip_placed.def
 chip-cts: $(CHIP_RESULTS)/4_cts.odb
 $(CHIP_RESULTS)/4_cts.odb: $(CHIP_BUILD)/crx_chip_placed.def $(CHIP_STAMPS)/cts.sum
 	$(CHIP_STAGE) do-4_1_cts
-	$(CHIP_TIMING) DATABASE=$(CHIP_RESULTS)/4_1_cts.odb RESULT=$(CHIP_RESULTS)/4_2_host_balance.odb SDC=$(CHIP_SDC) \
+	$(CHIP_TIMING) DATABASE=$(CHIP_RESULTS)/4_1_cts.odb RESULT=$(CHIP_RESULTS)/4_2_core_pin.odb SDC=$(CHIP_SDC) \
+	  $(LAYOUT) $(CHIP_FLOW)/core_pin_balance.tcl > $(CHIP_LOGS)/4_2_core_pin.log 2>&1 \
+	  || { tail -20 $(CHIP_LOGS)/4_2_core_pin.log; exit 1; }
+	grep "FLW-103[34]" $(CHIP_LOGS)/4_2_core_pin.log
+	$(CHIP_TIMING) DATABASE=$(CHIP_RESULTS)/4_2_core_pin.odb RESULT=$(CHIP_RESULTS)/4_2_host_balance.odb SDC=$(CHIP_SDC) \
 	  $(LAYOUT) $(CHIP_FLOW)/host_balance.tcl > $(CHIP_LOGS)/4_2_host_balance.log 2>&1 \
 	  || { tail -20 $(CHIP_LOGS)/4_2_host_balance.log; exit 1; }
 	$(CHIP_TIMING) DATABASE=$(CHIP_RESULTS)/4_2_host_balance.odb RESULT=$(CHIP_RESULTS)/4_3_func_repair.odb SDC=$(CHIP_SDC) \
