@@ -83,7 +83,22 @@ SPI pads at the west end of the south side                   1940 to 3841       
 the same, and core_clk in the middle of the north side        1678 to 3661           3.426 ns
 ============================================================ ====================== ==============
 
-Neither clears the flat figure with room, so neither was adopted. The miss stands in signoff/pending
-as flat_core_insertion. The cause is the delay the tree builder puts in front of crx_core's pin; a
-scripted step after the tree that trims that branch until the block's latest registers meet the chip
-registers' latest is the next fix.
+Neither moved the figure by more than 0.04 ns, so neither was adopted.
+
+Second fix
+----------
+
+flow/crx_chip/core_pin_balance.tcl runs at the slow corner after the tree (f250f15). It measures the
+arrival at crx_core's pin, the chip's latest core_clk register and the view's latency at the pin's
+slew, and drives the pin through a buffer beside it from the first earlier net of its own path, of
+the same polarity, at which the block's latest register no longer comes after the chip's latest.
+The branch left without a load is removed. In a scratch build on the views of 1d16b81::
+
+   [INFO FLW-1033] crx_core pin at 2.055 ns, its latest register at 3.747 ns, the chip's at 3.654 ns
+   [INFO FLW-1034] crx_core pin from 2.055 to 1.959 ns (target 1.962 ns), driven by core_pin_clock from an earlier net
+   CORE slow  309 chip registers 3.230 to 3.375, crx_core pin 1.543 (slew 0.056), its registers 2.028 to 3.204
+   FIGURE slow  core_insertion                  3.375  <= 3.500  pass
+
+The estimates before routing are pessimistic, so the step moves the pin by less than the routed
+layout would allow; the chip's own registers now set the insertion. The figures of the final layout
+are in its sign-off run record.
