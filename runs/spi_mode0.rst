@@ -96,6 +96,6 @@ The chip was not rebuilt, so no figure here is of a layout with the new constrai
 sequence or the SPI reset cell, and the recovery miss stays open until the chip is rebuilt. The
 sign-off timing, gate-level, mutant and coverage checks were not run. The slack figures use the
 snapshot's one extraction (the flow's rules) at both corners, not sign-off's max and min RC.
-tests/run_bench.sh was not run as such, since it builds in a shared folder. The bench was built with
+tests/run_bench.sh was not run as such, since it builds in build/tb, which other runs were using. The bench was built with
 its options in a folder of its own, and ``signoff run signoff/crx_chip.toml --only lock,design,bench``
 passed at a80995f (lock 2 of 2, design 14 of 14, bench 18 of 18 items).
