@@ -90,7 +90,7 @@ if {$before > $target + 0.02} {
   lassign [$pin_iterm getAvgXY] - pin_x pin_y
   set old_net [$pin_iterm getNet]
   $pin_iterm disconnect
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] core_pin_clock]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] core_pin_buffer]
   set out [odb::dbNet_create $block core_pin_clock]
   $out setSigType CLOCK
   [$buffer findITerm X] connect $out
@@ -138,7 +138,7 @@ if {$before > $target + 0.02} {
 }
 set after [pin_arrival]
 utl::info FLW 1034 [format "crx_core pin from %.3f to %.3f ns (target %.3f ns)%s" $before $after $target \
-  [expr {$moved ? ", driven by core_pin_clock from an earlier net" : ", left where it was"}]]
-set_dont_touch [get_cells -quiet core_pin_clock]
+  [expr {$moved ? ", driven by core_pin_buffer from an earlier net" : ", left where it was"}]]
+set_dont_touch [get_cells -quiet core_pin_buffer]
 
 write_db $::env(RESULT)
