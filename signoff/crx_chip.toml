@@ -59,6 +59,12 @@ reason = "the SPI shift logic is reset while spi_cs_n is high and released as sp
 
 [[crossing]]
 scheme = "other"
+from = ["u_spi.shift_ready"]
+to = ["spi_miso"]
+reason = "shift_ready gates spi_miso; it rises once, at most five core_clk cycles after rst_n rises, while spi_cs_n is high and the spi_miso register is held at 0 in reset, so the pin does not change as it rises, and it holds until the next reset; the bench checks that spi_miso is 0 while spi_cs_n is high"
+
+[[crossing]]
+scheme = "other"
 from = ["rst_n"]
 to = ["u_spi.hold_write", "u_spi.hold_addr", "u_spi.hold_wdata", "u_spi.request_toggle"]
 reason = "the SPI holding registers and request toggle leave reset with rst_n itself; they load only at the 8th and 24th spi_clk edge of a frame, so a release next to a spi_clk edge leaves them at their reset values"
