@@ -10,10 +10,9 @@ pins are given in Euporie-CRX Interface, and the design in Euporie-CRX
 Specification. This note gives what chip integration needs beyond them.
 
 Every measured figure names the run that made it. Unless a row says
-otherwise, the figures come from make_signoff_1, the ``make signoff`` run
-from a clean checkout of f01873c, on the 2.5 mm die with an 1800 um core
-that preceded the present outline. They are replaced by those of the final
-sign-off run when it lands.
+otherwise, the figures come from make_signoff_2, the ``make signoff`` run
+from a clean checkout of e4eaa8f, with crx_chip built and signed off again in
+the same clone at d303bb1 (runs/make_signoff_2.rst).
 
 Pads and supplies
 =================
@@ -249,7 +248,7 @@ simulation of all chains on the routed netlists (``make scan-sim`` and
 copies). The pins are held as in the shift mode above.
 
 .. list-table:: Scan chains of crx_chip (scan-sim and scan-sim-chip on the
-   layouts of make_signoff_1, at b97573e)
+   layouts of make_signoff_2)
    :header-rows: 1
    :widths: 8 14 14 24 10 10 10
 
@@ -285,9 +284,9 @@ copies). The pins are held as in the shift mode above.
      - scan_in[3]
      - scan_out[3]
      - core_clk
-     - 1,978
+     - 1,979
      - 2
-     - 1,978
+     - 1,979
    * - 4
      - scan_in[4]
      - scan_out[4]
@@ -472,25 +471,25 @@ in crx_chip.
      - crx_chip
      - run
    * - static IR drop on VDD, at most 1.5% each
-     - 0.029%
-     - 0.723%
-     - sign-off ir, make_signoff_1
+     - 0.051%
+     - 0.544%
+     - sign-off ir, make_signoff_2
    * - total power, sign-off analysis
-     - 67.46 mW
-     - 87.71 mW
-     - sign-off power, make_signoff_1
+     - 66.89 mW
+     - 86.96 mW
+     - sign-off power, make_signoff_2
    * - full load, bench workload run, typical
      -
-     - 93.9 mW
-     - ``make power``, make_signoff_1
+     - 92.4 mW
+     - ``make power``, make_signoff_2
    * - idle, bench idle run, typical
      -
-     - 13.6 mW
-     - ``make power``, make_signoff_1
+     - 13.4 mW
+     - ``make power``, make_signoff_2
 
-At full load the standard cells take 58.1 mW (20.8 mW of it in the clock
-network), the SRAMs 17.8 mW and the pad cells 18.0 mW. At idle the pads take
-8.4 mW and the standard cells 5.2 mW. The IR analysis is static with ideal
+At full load the standard cells take 57.2 mW (20.1 mW of it in the clock
+network), the SRAMs 17.8 mW and the pad cells 17.3 mW. At idle the pads take
+8.4 mW and the standard cells 4.9 mW. The IR analysis is static with ideal
 supplies at the VDD pads' TopMetal2 pins, leaves out the pads' own current,
 and does not analyse IOVDD and IOVSS, which feed no logic cell.
 
@@ -528,7 +527,7 @@ layer, and it fails on any routed wire or via of a signal or clock net above
 Metal5, taking each via's top layer from the technology LEF and the DEF's own
 vias. The ports are reported apart. Its test runs in the same target and
 must fail on a copy of the DEF with a wire moved to TopMetal1 and on one with
-a via it cannot read. On make_signoff_1 it passed, and no routed net of
+a via it cannot read. On make_signoff_2 it passed, and no routed net of
 crx_chip lies above Metal5.
 
 Known limits
@@ -556,30 +555,14 @@ Open items
 ==========
 
 - crx_chip:routing:top_layer, the tool row described in `Routing tool row`_.
-- Both levels are being rebuilt: crx_chip on the 2.52 mm die with a core of
-  1820.16 x 1821.96 um for 53% flat utilization (54.2% on the outline of
-  make_signoff_1), and crx_core with band A as a placement region. Every
-  figure above is from the earlier layouts until the final sign-off run.
-- Euporie-CRX Pad Order was generated from the routed layout of 8dddac1 on
-  the 2.5 mm die. Its pad positions and bond pad centres change with the new
-  die, and ``make pad-order`` must be run again on the final layout.
-- The committed views were built from the layouts of 8dddac1. Their SDC and
-  crx_chip's timing views follow the SPI constraints before df0073b, and the
-  sign-off's rebuilt check fails on them until ``make views-commit`` runs on
-  the final layouts.
-- crx_core's own clock skew of 0.367 ns missed its budget of 0.35 ns in
-  make_signoff_1. The layout of d3fe977 gives 0.289 ns at slow, which awaits
-  a sign-off run.
-- crx_core's global route ended with 618 tracks of overflow in
-  make_signoff_1. The layout of d3fe977 ends with one track on a single
-  Metal2 gcell edge, and no overflow after the stage's repair and incremental
-  route.
-- The SPI capture slack under the mode 0 input timing is reported by ``make
-  chip-spi-timing`` and has no recorded figure yet.
-- chip-clocks reports each lane's capture slack as the worse of its two
-  edges, not each edge apart.
-- Four mutants of crx_core's draw survived make_signoff_1. The bench runs
-  test_mode and lane_clear of 5a31c93 catch two of them, and the other two
-  change no output.
+- crx_core's global route ends with one track of overflow on a single Metal2
+  gcell edge in band B, where the router reports free tracks (signoff/pending,
+  core_global_route_overflow). The route after the stage's repair has none,
+  and detailed routing ends clean.
+- Mutants that survive the bench: in crx_core's draw 3 and 18 of the whole
+  draw, argued in runs/mutant_survivors.rst to change no output, and 98, 103,
+  105 and 107 of the control draw; in crx_chip's draw 0, 4 and 6, and 91, 92,
+  94 (argued), 98 and 99 of the control draw. The run record gives the input
+  sequence that each of the others needs.
 - The kit's extra rule decks are left out on crx_core, as at a release. They
   passed on crx_chip.

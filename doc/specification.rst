@@ -1864,10 +1864,11 @@ the vectors, the constraints and the layout scripts stay open.
 Measured results
 ================
 
-The figures below come from the run that ``make signoff`` made from a clean
-checkout of commit f01873c, with the sign-off command's extraction, at the
-slow corner for setup and at the fast corner for hold. The targets are the
-specification's.
+The figures below come from make_signoff_2: ``make signoff`` from a clean
+checkout of commit e4eaa8f, with crx_chip built and signed off again in the
+same clone at d303bb1 after its clock pin buffer was renamed and a crossing
+listed. They use the sign-off command's extraction, at the slow corner for
+setup and at the fast corner for hold. The targets are the specification's.
 
 .. list-table::
    :header-rows: 1
@@ -1881,34 +1882,43 @@ specification's.
      - 2.05
    * - idle over full-load standard-cell power
      - at most 15%
-     - 8.9%
+     - 8.6%
    * - core_clk WNS, slow corner
      - at least 0
-     - +0.754 ns (crx_core), +0.760 ns flat
+     - +0.389 ns (crx_core), +1.495 ns (crx_chip), +0.442 ns flat
    * - hold WNS, fast corner
      - at least 0
-     - +0.065 ns (crx_core), +0.087 ns (crx_chip)
-   * - ADC capture slack per lane, both corners
+     - +0.089 ns (crx_core), +0.020 ns (crx_chip), +0.049 ns flat
+   * - ADC capture slack per lane and edge, both corners
      - at least 0
-     - setup 1.39 ns, hold 1.16 ns at worst
+     - setup 1.507 ns, hold 1.017 ns at worst
    * - ADC data spread per lane
      - at most 0.8 ns
-     - 0.69 to 0.70 ns
+     - 0.691 to 0.700 ns
    * - ADC tree insertion and skew
      - at most 3.5 ns and 0.5 ns
-     - 2.38 ns and 0.14 ns at worst
-   * - core tree insertion and skew
+     - 2.52 ns and 0.18 ns at worst
+   * - core tree insertion and skew, flat
      - at most 3.5 ns and 0.7 ns
-     - 3.19 ns and 0.39 ns
+     - 3.375 ns and 0.393 ns
+   * - crx_core's own tree insertion and skew
+     - at most 2.0 ns and 0.35 ns
+     - 1.787 ns and 0.289 ns
    * - host port output delay spread
      - at most 1.0 ns
-     - 0.68 ns
+     - 0.808 ns
+   * - SPI capture slack, setup and hold
+     - at least 0
+     - 3.230 ns and 0.205 ns at worst
    * - utilization, flat
-     - 53%
-     - 54.2% (missed)
+     - 53%, within 0.5 points
+     - 52.77%
+   * - die
+     - at most 6.36 mm2
+     - 6.35 mm2
    * - static IR drop, crx_core and crx_chip
      - at most 1.5% each
-     - 0.03% and 0.72%
+     - 0.051% and 0.544%
    * - scan chains shifted in simulation, both levels
      - all chains
      - 4 and 5 chains, no wrong bit
@@ -1917,4 +1927,4 @@ specification's.
      - none, on the RTL and on the routed netlists
    * - standard cells, crx_core and crx_chip
      - about 39,800 in all (`Cell count by unit`_)
-     - 36,888 and 2,911 after synthesis
+     - 36,888 and 2,916 after synthesis

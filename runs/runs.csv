@@ -63,3 +63,7 @@ chip_signoff_2,crx_chip,sign-off,1.417,0.000,0.087,,0,97473,,2026-12-21 16:40,1b
 core_regions_1,crx_core,route,0.305,0.000,0.058,1,0,,,2026-12-21 17:32,d3fe977,"band A a placement region for rings 0 to 3, channel and strip adjustments at 0: global route overflow 618 to 1 track (one band gcell with free tracks), 381 to 272 nets across the stacked ring rows; figures after the ECO stage; make core-clocks skew 0.289 ns (runs/core_channel_regions.rst)"
 core_density_trial,crx_core,route,0.519,0.000,0.103,0,0,,,2026-12-21 18:12,39a0899 (trial copy),"placement density 0.50 in a copy: no global route overflow, but make core-clocks misses the block's insertion (2.077 ns) and memory leaf (0.167 ns) budgets; not adopted"
 chip_resize_1,crx_chip,route,0.442,0.000,0.093,,0,,,2026-12-21 18:20,e64874c,"core 1820.16 x 1821.96 um on a 2.52 mm die, core_clk clock-path slew limit 0.3 ns, SPI inputs from the falling edge: flat utilization 52.80%, flat core tree 2.994 ns and 0.384 ns, chip-clocks and SPI capture met at both corners; flat func setup and fast hold shown"
+make_signoff_2,crx_core,sign-off,0.389,0.000,0.089,1,0,802311,,2026-12-21 20:30,e4eaa8f,"make signoff from a clean checkout: SIGNOFF PASS; mutants 28 of 30 and 16 of 20, coverage 99.8/99.2%, IR 0.05%, 66.9 mW; core-clocks 1.787 ns and 0.289 ns (runs/make_signoff_2.rst)"
+make_signoff_2,crx_chip,sign-off,1.495,0.000,0.020,,0,95938,,2026-12-21 21:01,e4eaa8f,"same clean run: 21 passed; gate-level, equivalence, crossings, power, IR and parasitics failed on a cell and net both named core_pin_clock (renamed in 883663c)"
+make_signoff_2b,crx_chip,sign-off,1.495,0.000,0.020,,0,95938,,2026-12-21 21:44,883663c,"crx_chip rebuilt from its tree stage and signed off again in the same clone: 28 passed, crossings failed on shift_ready to spi_miso (listed in d303bb1); own scripts all pass: flat 3.375 ns and 0.393 ns, utilization 52.77%, idle power 8.6%"
+make_signoff_2c,crx_chip,sign-off,1.495,0.000,0.020,,0,95938,,2026-12-21 22:22,d303bb1,"crx_chip signed off again in the same clone with the crossing listed: SIGNOFF OPEN, 29 passed, open only on routing top_layer (tool row); mutants 27 of 30 and 15 of 20, IR 0.54%, 86.96 mW, die 6.3504e6 um2; record written (runs/make_signoff_2.rst)"
