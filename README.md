@@ -107,7 +107,7 @@ Closed:
 - Hand-off views of both levels (`make views`, checked by `make views-check`, the text views
   committed in views/), the pad order (doc/pad_order.rst, `make pad-order-check`), the
   exit-criteria figures (doc/integration.rst) and the integration notes.
-- Whole sign-off runs of both levels from a clean checkout, recorded in runs/signoff.csv.
+- Whole sign-off runs of both levels in make_signoff_2, recorded in runs/signoff.csv.
 
 Open:
 - crx_chip:routing:top_layer (tool row): the routing check counts the chip's ports, which stand on
