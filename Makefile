@@ -7,7 +7,7 @@ include $(ROOT)/model/murphi/model.mk
 include $(ROOT)/flow/views.mk
 
 .PHONY: ci test units model-checks bench docs signoff-rtl signoff-rtl-core early \
-  place signoff signoff-core signoff-chip scan-sim-chip flat-utilization exit-figures
+  place signoff signoff-core signoff-chip scan-sim-chip flat-utilization exit-figures release release-core release-chip
 
 # the landing test: every step runs, and the last line counts them
 ci test:
@@ -60,6 +60,14 @@ EXIT_RUN ?= working folder
 exit-figures:
 	python3 $(ROOT)/verify/exit_figures.py --build $(ROOT)/build --run "$(EXIT_RUN)" \
 	  --commit $$(git -C $(ROOT) rev-parse --short HEAD) --rst $(ROOT)/doc/exit_figures.rst --markdown $(ROOT)/build/exit_figures.md
+
+# a release, after make signoff in the same checkout: the views' sizes and checksums, then the
+# release bars on each level, one after the other, each into a folder of its own
+release:
+	$(ROOT)/scripts/run_steps.sh views-manifest release-core release-chip
+
+release-core release-chip: release-%:
+	cd $(ROOT) && signoff run signoff/crx_$*.toml -j 8 --release --out build/release/crx_$*
 
 signoff-core:
 	cd $(ROOT) && signoff run signoff/crx_core.toml -j 8 $(SIGNOFF_ARGS)

@@ -1928,3 +1928,18 @@ setup and at the fast corner for hold. The targets are the specification's.
    * - standard cells, crx_core and crx_chip
      - about 39,800 in all (`Cell count by unit`_)
      - 36,888 and 2,916 after synthesis
+
+Revision history
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - revision
+     - content
+   * - 1.0
+     - Release 1.0: the frozen RTL of both levels, crx_core and crx_chip
+       routed, filled and sealed, with their hand-off views, pad order and
+       exit-criteria figures. Its run record gives the release commit, the
+       verdicts of both levels and the views' checksums.

@@ -50,7 +50,7 @@ views_set = $(addprefix $(1)/$(2),.gds .lef .v .pg.v $(foreach corner,$(VIEWS_CO
   $(foreach mode,$(VIEWS_MODES),_$(mode).sdc))
 VIEWS_STAMP = python3 $(VIEWS_FLOW)/stamp.py
 
-.PHONY: views views-check views-check-test views-commit
+.PHONY: views views-check views-check-test views-commit views-manifest
 
 views: $(call views_set,$(VIEWS_CORE),crx_core) $(call views_set,$(VIEWS_CHIP),crx_chip)
 	@cd $(VIEWS_OUT) && ls -l crx_core crx_chip | awk 'NF > 5 {print "VIEW", $$5, $$9}'
@@ -140,6 +140,10 @@ views-check: views
 # the check must fail on each damaged copy of a view
 views-check-test: views
 	$(VIEWS_PYTHON) $(VIEWS_FLOW)/test_check_views.py --work $(VIEWS_WORK)/test -- $(VIEWS_CHECK_CHIP) $(VIEWS_CHIP)
+
+# sizes and checksums of every view, for the release record
+views-manifest: views
+	python3 $(VIEWS_FLOW)/manifest.py $(VIEWS_OUT) --commit $$(git -C $(VIEWS_ROOT) rev-parse --short HEAD) -o $(VIEWS_OUT)/manifest.rst
 
 # the text views that integration reads, committed under views/
 VIEWS_COMMITTED = $(VIEWS_ROOT)/views
