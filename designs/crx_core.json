@@ -73,7 +73,8 @@
       "+test=adc_margin",
       "+test=host",
       "+test=test_mode",
-      "+test=lane_clear"
+      "+test=lane_clear",
+      "+test=twin_lanes"
     ],
     "timescale": "1ns/1ps"
   },

@@ -2010,6 +2010,7 @@ module crx_tb;
   endtask
 
 `include "tb/crx_tb_reset_cases.svh"
+`include "tb/crx_tb_twin_lanes.svh"
 
   task automatic run_test(input string name);
     note($sformatf("run %s, core_clk period %0.3f ns", name, period_ns));
@@ -2025,6 +2026,7 @@ module crx_tb;
       "adc_margin": run_adc_margin();
       "test_mode": run_test_mode();
       "lane_clear": run_lane_clear();
+      "twin_lanes": run_twin_lanes();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
