@@ -74,7 +74,8 @@
       "+test=host",
       "+test=test_mode",
       "+test=lane_clear",
-      "+test=twin_lanes"
+      "+test=twin_lanes",
+      "+test=adc_pause"
     ],
     "timescale": "1ns/1ps"
   },
