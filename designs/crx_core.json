@@ -75,7 +75,8 @@
       "+test=test_mode",
       "+test=lane_clear",
       "+test=twin_lanes",
-      "+test=adc_pause"
+      "+test=adc_pause",
+      "+test=entries"
     ],
     "timescale": "1ns/1ps"
   },

@@ -2012,6 +2012,7 @@ module crx_tb;
 `include "tb/crx_tb_reset_cases.svh"
 `include "tb/crx_tb_twin_lanes.svh"
 `include "tb/crx_tb_adc_pause.svh"
+`include "tb/crx_tb_entries.svh"
 
   task automatic run_test(input string name);
     note($sformatf("run %s, core_clk period %0.3f ns", name, period_ns));
@@ -2029,6 +2030,7 @@ module crx_tb;
       "lane_clear": run_lane_clear();
       "twin_lanes": run_twin_lanes();
       "adc_pause": run_adc_pause();
+      "entries": run_entries();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
