@@ -74,9 +74,7 @@
       "+test=host",
       "+test=test_mode",
       "+test=lane_clear",
-      "+test=twin_lanes",
-      "+test=adc_pause",
-      "+test=entries"
+      "+test=lane_stops"
     ],
     "timescale": "1ns/1ps"
   },

@@ -397,7 +397,7 @@ and the last line counts them.
    * - ``make model``
      - the two Murphi models of the arbiter (outside CI, about five minutes)
    * - ``make bench``
-     - builds the chip bench and runs its fourteen runs
+     - builds the chip bench and runs its twelve runs
    * - ``make core-gds core-views``
      - takes crx_core to GDS and writes its views for the chip
    * - ``make chip-gds chip-fill``
@@ -563,7 +563,7 @@ Open items
   18 of the whole draw, argued in runs/mutant_survivors.rst to change no
   output, and 98, 103, 105 and 107 of the control draw; in crx_chip's draw 0,
   4 and 6, and 91, 92, 94 (argued), 98 and 99 of the control draw. The bench
-  runs twin_lanes, adc_pause and entries catch crx_core's 103 and 107 and
+  run lane_stops catches crx_core's 103 and 107 and
   crx_chip's 6, 91, 92, 98 and 99 in runs on hand-applied mutants. crx_core's
   98 and 105 and crx_chip's 0 and 4 still need cases; the record gives the
   input sequence each needs.

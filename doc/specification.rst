@@ -1831,22 +1831,20 @@ it belongs to.
        its beats already run. The start moves by 9.7 ns from trial to trial.
        The two pipes take the same beats, so the four counters must grow by
        an even number in every trial.
-   * - twin_lanes
-     - lane 2 takes lane 1's samples, packet and ADC clock edges. After the
-       chip reset, a lane reset of both lanes together and capture off and
-       on, every replayed sample of lane 1 equals lane 2's at the same bin
-       and ring index.
-   * - adc_pause
-     - forty pauses of adc_clk0 of 120 to 171 ns, each with a lane 0 replay
-       in flight, leave lane 0 alive with no aborted record and no dropped
-       detection. Four pauses of every ADC clock of 400 ns, long enough to
-       stop the lanes, each during a record, end every replay in flight
-       with an aborted record.
-   * - entries
-     - lane 1 stopped at 24 points around its first detections after a lane
-       reset, the counters growing by an even number each time; then the
-       entry table filled from lane 1 alone, with no entry opened while it
-       is full.
+   * - lane_stops
+     - three parts in one run, each started as a run starts, with the ADC
+       clocks at their time-zero phases. entries: lane 1 stopped at 24
+       points around its first detections after a lane reset, the counters
+       growing by an even number each time; then the entry table filled from
+       lane 1 alone, with no entry opened while it is full. adc_pause: forty
+       pauses of adc_clk0 of 120 to 171 ns, each with a lane 0 replay in
+       flight, leave lane 0 alive with no aborted record and no dropped
+       detection; four pauses of every ADC clock of 400 ns, long enough to
+       stop the lanes, each during a record, end every replay in flight with
+       an aborted record. twin_lanes: lane 2 takes lane 1's samples, packet
+       and ADC clock edges, and after the chip reset, a lane reset of both
+       lanes together and capture off and on, every replayed sample of lane 1
+       equals lane 2's at the same bin and ring index.
 
 A copy of the testbench with a fault injected (one host word dropped or
 repeated, Q paired with the wrong I) fails.

@@ -99,7 +99,7 @@ Mutants that a case could show
 ------------------------------
 
 The following change outputs for some input sequence. No case had been written for them when
-the sign-off below was run; the section Three more testbench runs names the runs that now catch
+the sign-off below was run; the section on the run lane_stops names the cases that now catch
 seven of them, and the table gives each verdict.
 
 * Chip mutant 0 (rtl/crx_arbiter.sv:350, the age limit of 118 frames stuck at 1 in the candidate
@@ -197,7 +197,7 @@ Table
      - 103
      - crx_replay.sv:150
      - !finish stuck at 0 in abort_pending of u_replay3
-     - caught by adc_pause
+     - caught by lane_stops (adc_pause)
    * - crx_core
      - control
      - 105
@@ -209,7 +209,7 @@ Table
      - 107
      - crx_fft16.sv:404
      - alive_count[2] inverted in lane 0's decrement
-     - caught by adc_pause
+     - caught by lane_stops (adc_pause)
    * - crx_chip
      - all
      - 0
@@ -227,19 +227,19 @@ Table
      - 6
      - crx_rst_sync.sv:16
      - u_clk_rst.g_lane[2].u_adc_rst_sync.meta stuck at 1
-     - caught by twin_lanes
+     - caught by lane_stops (twin_lanes)
    * - crx_chip
      - control
      - 91
      - crx_lane_rx.sv:66
      - u_lane2.capture_sync stuck at 1 in primed & capture_sync
-     - caught by twin_lanes
+     - caught by lane_stops (twin_lanes)
    * - crx_chip
      - control
      - 92
      - crx_replay.sv:150
      - !finish stuck at 0 in abort_pending of u_replay0
-     - caught by adc_pause
+     - caught by lane_stops (adc_pause)
    * - crx_chip
      - control
      - 94
@@ -251,13 +251,13 @@ Table
      - 98
      - crx_arbiter.sv:195
      - entry_lane[12] stuck at 0 in lane_stopped[entry_lane[i]]
-     - caught by entries
+     - caught by lane_stops (entries)
    * - crx_chip
      - control
      - 99
      - crx_detect.sv:168
      - u_detect1.lag2_valid[9] stuck at 1 in old_valid
-     - caught by entries
+     - caught by lane_stops (entries)
 
 Sign-off after the new runs
 ---------------------------
@@ -303,41 +303,50 @@ and a sweep of ADC clock pauses (core 103, 107 and chip 92), seven entries with 
 (chip 98), and the timing cases of core 105 and chip 0. Core 98 needs test_mode with a start
 state of 1 in the framer, which the functional testbench does not use.
 
-Three more testbench runs
--------------------------
+Three more testbench cases: the run lane_stops
+----------------------------------------------
 
-After the sign-off above, three runs were added for the reachable survivors. Each was written
-against a copy of the RTL with the mutant applied by hand outside the repository, and built and
-run on it and on the unchanged RTL (Verilator, as tests/run_bench.sh builds it). The verdicts
-below are those hand-applied runs; the draws of the next whole sign-off give their own numbers.
+After the sign-off above, three cases were added for the reachable survivors. Each was written as
+a run of its own against a copy of the RTL with the mutant applied by hand outside the repository,
+and built and run on it and on the unchanged RTL (Verilator, as tests/run_bench.sh builds it).
+The verdicts below are those hand-applied runs; the draws of the next whole sign-off give their
+own numbers.
 
-* twin_lanes: lane 2 takes the samples, bin model and packet of lane 1, and the two ADC clocks
+The sign-off command takes twelve bench runs at most, and fourteen failed its design check. The
+three cases are therefore parts of one run, lane_stops: entries first, from time zero, then
+adc_pause and twin_lanes, before each of which the ADC clocks are held and released at their
+time-zero phases, counted from a falling edge of core_clk, and the bench's lane and slot records
+are cleared. On the unchanged RTL every note that each part prints equals that of the part run
+alone (tests/run_bench.sh with all fifteen names, which still runs each part alone). The ring
+memories keep what the earlier parts wrote, which a run alone does not see.
+
+* twin_lanes (third part): lane 2 takes the samples, bin model and packet of lane 1, and the two ADC clocks
   are started in one step. After the chip reset, after a lane reset of lanes 1 and 2 together and
   after capture off and on, every replayed sample of lane 1 must equal lane 2's at the same bin
   and ring index. It catches chip mutant 6 (rtl/crx_rst_sync.sv:16) in the lane reset round and
   chip control mutant 91 (rtl/crx_lane_rx.sv:66) in the capture off and on round, each of which
-  shifts lane 2 by one sample. The run takes 0.4 s.
-* adc_pause: forty pauses of adc_clk0 of 120 to 171 ns, each with a lane 0 replay in flight, must
+  shifts lane 2 by one sample. The part took 0.4 s alone.
+* adc_pause (second part): forty pauses of adc_clk0 of 120 to 171 ns, each with a lane 0 replay in flight, must
   leave lane 0 alive with no aborted record and no dropped detection, which catches core control
   mutant 107 (rtl/crx_fft16.sv:404; the lane is stopped after 60 cycles). Four pauses of every
   ADC clock of 400 ns, each while slots 0 and 3 replay and a record of 64 samples is being sent,
   stop the lanes for about 20 cycles, and every replay in flight must still end with an aborted
   record, which catches core control mutant 103 and chip control mutant 92
-  (rtl/crx_replay.sv:150) in slots 3 and 0. The run takes 0.7 s.
-* entries: lane 1 is stopped 24 times, a fifth of a frame apart, around its first detections after
+  (rtl/crx_replay.sv:150) in slots 3 and 0. The part took 0.7 s alone.
+* entries (first part): lane 1 is stopped 24 times, a fifth of a frame apart, around its first detections after
   a lane reset, and the detection counters must grow by an even number, since bins k and k + 8
   share each beat. It then fills the entry table from lane 1 alone with long replays and checks
   that no detection opens an entry while the table is full. It catches chip control mutant 99
   (rtl/crx_detect.sv:168) and chip control mutant 98 (rtl/crx_arbiter.sv:195); the latter shows
-  as lane 0 stopped, not through the seven entries and a lane 1 reset that were planned. The run
-  takes 1.8 s.
+  as lane 0 stopped, not through the seven entries and a lane 1 reset that were planned. The part
+  took 1.8 s alone.
 
-Weaknesses of these runs, found while writing them:
+Weaknesses of these cases, found while writing them:
 
 * The short pauses of adc_pause are placed against a window that was measured on this design, not
   one that the specification states: lane 0's longest gap between frames reached 66 cycles against
   the limit of 68. A change of the slot schedule that lengthens the gap to, say, 77 cycles within
-  the specification would make the run fail on a correct design.
+  the specification would make the part fail on a correct design.
 * Chip mutant 4 (rtl/crx_pkg.sv:55) is still not caught. The entries run tried the merge case with
   lane 1 delayed by 0 to 32 samples, and the mutant behaved as the design in each. A packet whose
   first detection lies in bin 0 at 16 MHz needs a generated case of its own, which was not written.

@@ -154,10 +154,13 @@ module crx_tb;
     end
   end
 
-  // watchdog
+  // watchdog: a run sets watchdog_ns as it starts; a run of several parts adds the later parts'
+  // budgets in watchdog_extra_ns
+  real watchdog_extra_ns = 0.0;
   initial begin
     wait (watchdog_ns > 0.0);
     #(watchdog_ns);
+    #(watchdog_extra_ns);
     if (!finished) begin
       fail($sformatf("watchdog: the run did not finish within %0.0f ns", watchdog_ns));
       finish_run();
@@ -2013,6 +2016,7 @@ module crx_tb;
 `include "tb/crx_tb_twin_lanes.svh"
 `include "tb/crx_tb_adc_pause.svh"
 `include "tb/crx_tb_entries.svh"
+`include "tb/crx_tb_lane_stops.svh"
 
   task automatic run_test(input string name);
     note($sformatf("run %s, core_clk period %0.3f ns", name, period_ns));
@@ -2031,6 +2035,7 @@ module crx_tb;
       "twin_lanes": run_twin_lanes();
       "adc_pause": run_adc_pause();
       "entries": run_entries();
+      "lane_stops": run_lane_stops();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask

@@ -16,6 +16,9 @@ module crx_tb_adc #(
   int start_ps = 0;
   int high_permille = 500;
   bit running = 1'b1;
+  // held keeps the clock stopped as running does; a run of several parts uses it to start the clock
+  // again at its time-zero phase without touching running, which the parts own
+  bit held = 1'b0;
   bit playing = 1'b0;
   bit restart = 1'b0;
   int index = 0;
@@ -53,10 +56,10 @@ module crx_tb_adc #(
     #1ps;
     #(start_ps * 1ps);
     forever begin
-      if (!running) begin
+      if (!running || held) begin
         adc_clk = 1'b0;
         adc_d = 'x;
-        wait (running);
+        wait (running && !held);
       end
       high_ps = period_ps * high_permille / 1000;
       low_ps = period_ps - high_ps;

@@ -99,7 +99,7 @@ cause.
 Closed:
 - Specification, interface document, design review table, Python reference model and two Murphi
   models of the arbiter; full RTL of both levels with all ten SRAM macros; the chip testbench with
-  fourteen runs.
+  twelve runs.
 - Constraints of both levels in both modes, the SPI inputs timed from the falling edge as mode 0.
 - Synthesis, floorplans, placement, scan, clock trees, routing with a scripted ECO stage, fill and GDS
   of both levels. crx_chip's core is 1820.16 x 1821.96 um for 53% flat utilization on a die of
@@ -116,7 +116,7 @@ Open:
   router reports free tracks (signoff/pending); four attempts are in runs/core_channel_regions.rst.
 - Release 1.0: `signoff run --release` on both levels, from a clean checkout of the release commit.
 - Surviving mutants: crx_core's 3 and 18 and crx_chip's control 94 are argued to change no
-  output; the runs twin_lanes, adc_pause and entries catch seven others in hand-applied runs; crx_core's
+  output; the run lane_stops catches seven others in hand-applied runs; crx_core's
   control 98 and 105 and crx_chip's 0 and 4 still need cases (runs/mutant_survivors.rst).
 - The kit's extra rule decks are left out on crx_core; they pass on crx_chip.
 
