@@ -1,6 +1,6 @@
-.. Written by verify/exit_figures.py from the reports of make_signoff_2 (e4eaa8f and 883663c).
+.. Written by verify/exit_figures.py from the reports of release_1_0 (c7daedf).
 
-.. list-table:: Exit-criteria figures, run make_signoff_2 (e4eaa8f and 883663c)
+.. list-table:: Exit-criteria figures, run release_1_0 (c7daedf)
    :header-rows: 1
    :widths: 40 16 18 18 8
 

@@ -10,9 +10,11 @@ pins are given in Euporie-CRX Interface, and the design in Euporie-CRX
 Specification. This note gives what chip integration needs beyond them.
 
 Every measured figure names the run that made it. Unless a row says
-otherwise, the figures come from make_signoff_2, the ``make signoff`` run
-from a clean checkout of e4eaa8f, with crx_chip built and signed off again in
-the same clone at d303bb1 (runs/make_signoff_2.rst).
+otherwise, the figures come from release_1_0, the ``make signoff`` run
+from a clean checkout of c7daedf, the commit of release 1.0, followed by the
+release bars of both levels in the same clone (runs/release_1_0.rst). Its
+figures equal those of make_signoff_2 (runs/make_signoff_2.rst), whose
+layouts it rebuilt from the same inputs.
 
 Pads and supplies
 =================
@@ -248,7 +250,7 @@ simulation of all chains on the routed netlists (``make scan-sim`` and
 copies). The pins are held as in the shift mode above.
 
 .. list-table:: Scan chains of crx_chip (scan-sim and scan-sim-chip on the
-   layouts of make_signoff_2)
+   layouts of release_1_0)
    :header-rows: 1
    :widths: 8 14 14 24 10 10 10
 
@@ -321,7 +323,11 @@ against the netlist, and each SDC read by the timer without a warning.
 passes only when the check fails on each. ``make views-commit`` builds and
 checks the views and copies the text views into views/, where the sign-off
 command compares them with the ones just built. ``make signoff`` builds the
-views ahead of the sign-off runs.
+views ahead of the sign-off runs. ``make release``, after ``make signoff`` in
+the same checkout, writes each view's size and SHA-256 to
+build/views/manifest.rst (``make views-manifest``) and then runs the release
+bars of each level. The sizes and checksums of release 1.0 are in
+runs/release_1_0.rst.
 
 .. list-table:: Hand-off views (build/views/crx_core and build/views/crx_chip)
    :header-rows: 1
@@ -417,6 +423,9 @@ and the last line counts them.
      - the hand-off views and the pad order, and their checks
    * - ``make chip-picture``
      - the README's picture, drawn from the filled GDS
+   * - ``make release``
+     - after ``make signoff``: the views' sizes and checksums, then the
+       release bars of both levels, each into a folder of its own
 
 .. list-table:: Folders of the repository
    :header-rows: 1
@@ -473,19 +482,19 @@ in crx_chip.
    * - static IR drop on VDD, at most 1.5% each
      - 0.051%
      - 0.544%
-     - sign-off ir, make_signoff_2
+     - sign-off ir, release_1_0
    * - total power, sign-off analysis
      - 66.89 mW
      - 86.96 mW
-     - sign-off power, make_signoff_2
+     - sign-off power, release_1_0
    * - full load, bench workload run, typical
      -
      - 92.4 mW
-     - ``make power``, make_signoff_2
+     - ``make power``, release_1_0
    * - idle, bench idle run, typical
      -
      - 13.4 mW
-     - ``make power``, make_signoff_2
+     - ``make power``, release_1_0
 
 At full load the standard cells take 57.2 mW (20.1 mW of it in the clock
 network), the SRAMs 17.8 mW and the pad cells 17.3 mW. At idle the pads take
@@ -520,6 +529,8 @@ the bond pads' TopMetal2 as every bonded pad must, and so fails on them. This
 failure is listed in the pending list as the tool row
 crx_chip:routing:top_layer, and crx_chip therefore ends in SIGNOFF OPEN rather
 than PASS. The row stays, because the ports cannot move off the bond pads.
+It was tried again with version 1.6d of the sign-off command in release_1_0,
+with the same result.
 
 flow/check_signal_layers.py stands in for the check. ``make
 chip-signal-layers`` runs it on the routed chip DEF with Metal5 as the top
@@ -527,7 +538,7 @@ layer, and it fails on any routed wire or via of a signal or clock net above
 Metal5, taking each via's top layer from the technology LEF and the DEF's own
 vias. The ports are reported apart. Its test runs in the same target and
 must fail on a copy of the DEF with a wire moved to TopMetal1 and on one with
-a via it cannot read. On make_signoff_2 it passed, and no routed net of
+a via it cannot read. On release_1_0 it passed, and no routed net of
 crx_chip lies above Metal5.
 
 Known limits
@@ -559,13 +570,12 @@ Open items
   gcell edge in band B, where the router reports free tracks (signoff/pending,
   core_global_route_overflow). The route after the stage's repair has none,
   and detailed routing ends clean.
-- Mutants that survived the bench at make_signoff_2: in crx_core's draw 3 and
-  18 of the whole draw, argued in runs/mutant_survivors.rst to change no
-  output, and 98, 103, 105 and 107 of the control draw; in crx_chip's draw 0,
-  4 and 6, and 91, 92, 94 (argued), 98 and 99 of the control draw. The bench
-  run lane_stops catches crx_core's 103 and 107 and
-  crx_chip's 6, 91, 92, 98 and 99 in runs on hand-applied mutants. crx_core's
-  98 and 105 and crx_chip's 0 and 4 still need cases; the record gives the
-  input sequence each needs.
+- Mutants that survive the bench in the sign-off draws of release 1.0: in
+  crx_core's draw 3 and 18 of the whole draw, argued in
+  runs/mutant_survivors.rst to change no output, and 98, 105 and 107 of the
+  control draw; in crx_chip's draw 0 and 4, and 92 and 94 (argued) of the
+  control draw. The record gives the input sequence that each of the others
+  needs. The bench run lane_stops catches crx_core's 103 and crx_chip's 6,
+  91, 98 and 99, which survived make_signoff_2.
 - The kit's extra rule decks are left out on crx_core, as at a release. They
   passed on crx_chip.

@@ -1878,10 +1878,9 @@ the vectors, the constraints and the layout scripts stay open.
 Measured results
 ================
 
-The figures below come from make_signoff_2: ``make signoff`` from a clean
-checkout of commit e4eaa8f, with crx_chip built and signed off again in the
-same clone at d303bb1 after its clock pin buffer was renamed and a crossing
-listed. They use the sign-off command's extraction, at the slow corner for
+The figures below come from release_1_0: ``make signoff`` from a clean
+checkout of commit c7daedf, the commit of release 1.0, which gave the same
+figures as the earlier run make_signoff_2. They use the sign-off command's extraction, at the slow corner for
 setup and at the fast corner for hold. The targets are the specification's.
 
 .. list-table::
@@ -1955,5 +1954,5 @@ Revision history
    * - 1.0
      - Release 1.0: the frozen RTL of both levels, crx_core and crx_chip
        routed, filled and sealed, with their hand-off views, pad order and
-       exit-criteria figures. Its run record gives the release commit, the
-       verdicts of both levels and the views' checksums.
+       exit-criteria figures, at commit c7daedf. Its run record, release_1_0,
+       gives the verdicts of both levels and the views' checksums.

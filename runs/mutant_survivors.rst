@@ -86,7 +86,7 @@ hundreds of cycles before the drain state can read it. A core reset and rst_n mo
 machine to off, where drain_idle is not read. In test_mode the datapath reset follows rst_n alone,
 which only removes resets from this path. No input sequence can therefore change an output.
 
-Chip control mutant 94 (rtl/crx_spi.sv:146) inverts request_new as the condition that loads
+Chip control mutant 94 (rtl/crx_spi.sv:167 in the draws of c7daedf; line 146 before the SPI fix) inverts request_new as the condition that loads
 reg_wdata, so the word is loaded in every cycle without a request and kept in the request cycle.
 reg_wdata is used only in the cycle after a request, and hold_wdata, which it loads, changes only
 at the spi_clk edge that flips the request toggle. The toggle needs two core_clk edges to cross and
@@ -100,7 +100,7 @@ Mutants that a case could show
 
 The following change outputs for some input sequence. No case had been written for them when
 the sign-off below was run; the section on the run lane_stops names the cases that now catch
-seven of them, and the table gives each verdict.
+five of them in the draws, and the table gives each verdict.
 
 * Chip mutant 0 (rtl/crx_arbiter.sv:350, the age limit of 118 frames stuck at 1 in the candidate
   logic) lets the arbiter grant a waiting entry older than the limit. Such an entry is freed one
@@ -197,7 +197,7 @@ Table
      - 103
      - crx_replay.sv:150
      - !finish stuck at 0 in abort_pending of u_replay3
-     - caught by lane_stops (adc_pause)
+     - caught by lane_stops (adc_pause), also in the draw
    * - crx_core
      - control
      - 105
@@ -209,7 +209,7 @@ Table
      - 107
      - crx_fft16.sv:404
      - alive_count[2] inverted in lane 0's decrement
-     - caught by lane_stops (adc_pause)
+     - open: the draw changes the hold at zero, not the hand-applied decrement
    * - crx_chip
      - all
      - 0
@@ -227,23 +227,23 @@ Table
      - 6
      - crx_rst_sync.sv:16
      - u_clk_rst.g_lane[2].u_adc_rst_sync.meta stuck at 1
-     - caught by lane_stops (twin_lanes)
+     - caught by lane_stops (twin_lanes), also in the draw
    * - crx_chip
      - control
      - 91
      - crx_lane_rx.sv:66
      - u_lane2.capture_sync stuck at 1 in primed & capture_sync
-     - caught by lane_stops (twin_lanes)
+     - caught by lane_stops (twin_lanes), also in the draw
    * - crx_chip
      - control
      - 92
      - crx_replay.sv:150
      - !finish stuck at 0 in abort_pending of u_replay0
-     - caught by lane_stops (adc_pause)
+     - open: the draw changes u_replay0 alone, not every slot as by hand
    * - crx_chip
      - control
      - 94
-     - crx_spi.sv:146
+     - crx_spi.sv:167
      - request_new inverted as the load condition of reg_wdata
      - argued
    * - crx_chip
@@ -251,13 +251,13 @@ Table
      - 98
      - crx_arbiter.sv:195
      - entry_lane[12] stuck at 0 in lane_stopped[entry_lane[i]]
-     - caught by lane_stops (entries)
+     - caught by lane_stops (entries), also in the draw
    * - crx_chip
      - control
      - 99
      - crx_detect.sv:168
      - u_detect1.lag2_valid[9] stuck at 1 in old_valid
-     - caught by lane_stops (entries)
+     - caught by lane_stops (entries), also in the draw
 
 Sign-off after the new runs
 ---------------------------
@@ -328,11 +328,13 @@ memories keep what the earlier parts wrote, which a run alone does not see.
   shifts lane 2 by one sample. The part took 0.4 s alone.
 * adc_pause (second part): forty pauses of adc_clk0 of 120 to 171 ns, each with a lane 0 replay in flight, must
   leave lane 0 alive with no aborted record and no dropped detection, which catches core control
-  mutant 107 (rtl/crx_fft16.sv:404; the lane is stopped after 60 cycles). Four pauses of every
+  mutant 107 as it was applied by hand (rtl/crx_fft16.sv:404; the lane is stopped after 60
+  cycles), not as the draw changes it (see The draws after lane_stops). Four pauses of every
   ADC clock of 400 ns, each while slots 0 and 3 replay and a record of 64 samples is being sent,
   stop the lanes for about 20 cycles, and every replay in flight must still end with an aborted
   record, which catches core control mutant 103 and chip control mutant 92
-  (rtl/crx_replay.sv:150) in slots 3 and 0. The part took 0.7 s alone.
+  (rtl/crx_replay.sv:150) as applied by hand to every slot, in slot 3; the draw's 92 is in slot 0
+  alone and survives (see The draws after lane_stops). The part took 0.7 s alone.
 * entries (first part): lane 1 is stopped 24 times, a fifth of a frame apart, around its first detections after
   a lane reset, and the detection counters must grow by an even number, since bins k and k + 8
   share each beat. It then fills the entry table from lane 1 alone with long replays and checks
@@ -350,3 +352,46 @@ Weaknesses of these cases, found while writing them:
 * Chip mutant 4 (rtl/crx_pkg.sv:55) is still not caught. The entries run tried the merge case with
   lane 1 delayed by 0 to 32 samples, and the mutant behaved as the design in each. A packet whose
   first detection lies in bin 0 at 16 MHz needs a generated case of its own, which was not written.
+
+The draws after lane_stops
+--------------------------
+
+The sign-off command's own draws were then run with lane_stops in the bench: crx_chip's in the
+landing test of c7daedf (``make ci``, signoff-rtl) and both levels' in the release run
+(runs/release_1_0.rst). They showed that two of the hand-applied mutants were not the drawn
+ones:
+
+* Chip control mutant 92 changes rtl/crx_replay.sv:150 in u_core.u_playback.u_replay0 alone. The
+  hand-applied change edited the line, and so changed all four replay slots, and the run caught it
+  in slot 3. The sign-off's mutant bench, run with +signoff_mutant=92 and +test=adc_pause or
+  +test=lane_stops, passes: each long stop of adc_pause also ends slot 0's replay with an aborted
+  record (slot 0 aborted after 128 samples, four times), because none of the stops falls while
+  slot 0's framer is issuing a record. A case needs a stop placed in slot 0's record; the same
+  change in slot 3 (core control mutant 103) is caught.
+* Core control mutant 107 inverts bit 2 of the count on the mux input that holds the count when
+  it is already 0 (pin A of the drawn mux, in the path reset by lane_rst[0]), so a stopped lane's
+  count goes from 0 to 4 and counts down again, and its lane_alive is 1 in four cycles of five.
+  The hand-applied change inverted the bit in the decrement instead, which ends the count after
+  60 cycles and which the short pauses catch. The drawn mutant passes adc_pause and lane_stops
+  in the sign-off's mutant bench. A case needs an effect of the flickering lane_alive while the
+  lane is stopped, which was not worked out.
+
+.. list-table:: Mutants caught in the sign-off draws
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - level
+     - all, make_signoff_2
+     - all, with lane_stops
+     - control, make_signoff_2
+     - control, with lane_stops
+   * - crx_core
+     - 28 of 30
+     - 28 of 30 (3, 18 survive)
+     - 16 of 20
+     - 17 of 20 (98, 105, 107 survive)
+   * - crx_chip
+     - 27 of 30
+     - 28 of 30 (0, 4 survive)
+     - 15 of 20
+     - 18 of 20 (92, 94 survive)

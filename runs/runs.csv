@@ -67,3 +67,7 @@ make_signoff_2,crx_core,sign-off,0.389,0.000,0.089,1,0,802311,,2026-12-21 20:30,
 make_signoff_2,crx_chip,sign-off,1.495,0.000,0.020,,0,95938,,2026-12-21 21:01,e4eaa8f,"same clean run: 21 passed; gate-level, equivalence, crossings, power, IR and parasitics failed on a cell and net both named core_pin_clock (renamed in 883663c)"
 make_signoff_2b,crx_chip,sign-off,1.495,0.000,0.020,,0,95938,,2026-12-21 21:44,883663c,"crx_chip rebuilt from its tree stage and signed off again in the same clone: 28 passed, crossings failed on shift_ready to spi_miso (listed in d303bb1); own scripts all pass: flat 3.375 ns and 0.393 ns, utilization 52.77%, idle power 8.6%"
 make_signoff_2c,crx_chip,sign-off,1.495,0.000,0.020,,0,95938,,2026-12-21 22:22,d303bb1,"crx_chip signed off again in the same clone with the crossing listed: SIGNOFF OPEN, 29 passed, open only on routing top_layer (tool row); mutants 27 of 30 and 15 of 20, IR 0.54%, 86.96 mW, die 6.3504e6 um2; record written (runs/make_signoff_2.rst)"
+release_1_0,crx_core,sign-off,0.389,0.000,0.089,1,0,802311,,2026-12-22 02:14,c7daedf,"make signoff from a clean checkout of the release commit: SIGNOFF PASS, 28 passed; mutants 28 of 30 and 17 of 20; every recorded figure equal to make_signoff_2 (runs/release_1_0.rst)"
+release_1_0,crx_chip,sign-off,1.495,0.000,0.020,,0,95938,,2026-12-22 02:58,c7daedf,"same run: SIGNOFF OPEN, 29 passed, open only on routing top_layer (tool row); mutants 28 of 30 and 18 of 20; own checks 14 of 14 passed"
+release_1_0,crx_core,release,0.389,0.000,0.089,1,0,802311,,2026-12-22 04:18,c7daedf,"release bars in the same clone: SIGNOFF PASS, 29 passed, record 20 of 20"
+release_1_0,crx_chip,release,1.495,0.000,0.020,,0,95938,,2026-12-22 04:57,c7daedf,"release bars in the same clone: SIGNOFF FAIL, 30 passed, failed only on routing top_layer (tool row), since a release allows nothing open"

@@ -22,8 +22,11 @@ versions, in [tools/README.rst](tools/README.rst).
 ## Targets and results
 
 Each figure names its run; the records are in runs/ (runs/runs.csv and a record of each deciding
-run). Unless a row says otherwise, the figures come from make_signoff_2 (runs/make_signoff_2.rst): `make signoff` from a clean checkout of e4eaa8f, with crx_chip built and signed off again in the same clone at d303bb1. Layout figures are at the slow corner (1.08 V, 125 C) with 5% OCV, and hold at the
-fast corner (1.32 V, -40 C), unless a row says otherwise.
+run). Unless a row says otherwise, the figures come from release_1_0 (runs/release_1_0.rst):
+`make signoff` from a clean checkout of c7daedf, the release commit, followed by the release bars
+of both levels in the same clone. Its layouts give the same figures as make_signoff_2
+(runs/make_signoff_2.rst) to the last digit. Layout figures are at the slow corner (1.08 V, 125 C)
+with 5% OCV, and hold at the fast corner (1.32 V, -40 C), unless a row says otherwise.
 
 | target (specification) | measured | run |
 |---|---|---|
@@ -43,15 +46,15 @@ fast corner (1.32 V, -40 C), unless a row says otherwise.
 | crx_core's global route without overflow | 1 track on one Metal2 gcell edge, none after the stage's repair (618 before) | crx_core's flow; runs/core_channel_regions.rst |
 | replay speed at least 2.0 (goal of the limits) | 2.05 | chip bench, workload run |
 | cells: about 39,800 at TAPS 3 (planned size as corrected) | synthesis 36,888 (crx_core) and 2,916 (crx_chip) | sign-off size figures |
-| mutants: 85% of 30 and 70% of 20 in control logic | crx_core's draw 28 of 30 and 16 of 20; crx_chip's 27 of 30 and 15 of 20 | sign-off mutants |
+| mutants: 85% of 30 and 70% of 20 in control logic | crx_core's draw 28 of 30 and 17 of 20; crx_chip's 28 of 30 and 18 of 20 | sign-off mutants |
 | coverage: 90% of lines and branches | crx_core 99.8% of lines and 99.2% of branches; crx_chip 99.9% and 99.1% | sign-off coverage |
 
 ### Exit-criteria figures
 
-Written by `make exit-figures` from the reports of make_signoff_2 (also in doc/integration.rst);
+Written by `make exit-figures` from the reports of release_1_0 (also in doc/integration.rst);
 the capture slack is given for the I flops on the rising edge and the Q flops on the falling edge.
 
-<!-- written by verify/exit_figures.py from the reports of make_signoff_2 (e4eaa8f and 883663c) -->
+<!-- written by verify/exit_figures.py from the reports of release_1_0 (c7daedf) -->
 | figure | target | slow | fast | make target |
 |---|---|---|---|---|
 | lane 0 capture setup slack, rising edge, I | at least 0 | 1.759 ns | 1.886 ns | chip-clocks |
@@ -89,12 +92,13 @@ the capture slack is given for the I flops on the rising edge and the Q flops on
 
 ## Status
 
-Release 1.0 has not been cut: `signoff run --release` has not yet been run on these layouts (see
-Open). crx_core is signed off: its sign-off ends in SIGNOFF PASS in make_signoff_2, on the layout of
-e4eaa8f built from a clean checkout. crx_chip is not signed off: its sign-off ends in SIGNOFF OPEN, 29 checks passed and open only on the routing check's tool row, in a run of d303bb1 in the same clone, after a rebuild from its tree stage (runs/make_signoff_2.rst). The RTL is frozen (Euporie-CRX
-Specification, section RTL freeze): a change to rtl/ needs a reason from a report, a review or a
-failing test, written in its commit. What fails is in signoff/pending, each row with its figure and
-cause.
+Release 1.0 is commit c7daedf (runs/release_1_0.rst). From a clean checkout of it, `make signoff`
+built both levels to GDS and their views, signed off crx_core (SIGNOFF PASS) and left crx_chip
+SIGNOFF OPEN, 29 checks passed and open only on the routing check's tool row; every project check
+passed. At the release bars crx_core passed (SIGNOFF PASS) and crx_chip failed only on that tool row, since a release allows nothing open. The RTL is
+frozen (Euporie-CRX Specification, section RTL freeze): a change to rtl/ needs a reason from a
+report, a review or a failing test, written in its commit. What fails is in signoff/pending, each
+row with its figure and cause.
 
 Closed:
 - Specification, interface document, design review table, Python reference model and two Murphi
@@ -105,19 +109,21 @@ Closed:
   of both levels. crx_chip's core is 1820.16 x 1821.96 um for 53% flat utilization on a die of
   2.52 mm; crx_core's band A is a placement region, and its own clock tree meets its budget.
 - Hand-off views of both levels (`make views`, checked by `make views-check`, the text views
-  committed in views/), the pad order (doc/pad_order.rst, `make pad-order-check`), the
-  exit-criteria figures (doc/integration.rst) and the integration notes.
-- Whole sign-off runs of both levels in make_signoff_2, recorded in runs/signoff.csv.
+  committed in views/, sizes and checksums of all in runs/release_1_0.rst), the pad order
+  (doc/pad_order.rst, `make pad-order-check`), the exit-criteria figures (doc/integration.rst) and
+  the integration notes.
+- Whole sign-off of both levels and the release bars in release_1_0, recorded in runs/signoff.csv.
 
 Open:
 - crx_chip:routing:top_layer (tool row): the routing check counts the chip's ports, which stand on
-  the bond pads' TopMetal2; flow/check_signal_layers.py stands in and finds no routed net above Metal5.
+  the bond pads' TopMetal2; flow/check_signal_layers.py stands in and finds no routed net above
+  Metal5. Tried again with the sign-off command's version 1.6d in release_1_0: unchanged.
 - crx_core's global route ends with one track of overflow on a single Metal2 gcell edge where the
   router reports free tracks (signoff/pending); four attempts are in runs/core_channel_regions.rst.
-- Release 1.0: `signoff run --release` on both levels, from a clean checkout of the release commit.
 - Surviving mutants: crx_core's 3 and 18 and crx_chip's control 94 are argued to change no
-  output; the run lane_stops catches seven others in hand-applied runs; crx_core's
-  control 98 and 105 and crx_chip's 0 and 4 still need cases (runs/mutant_survivors.rst).
+  output; crx_core's control 98, 105 and 107 and crx_chip's 0, 4 and control 92 still need cases
+  (runs/mutant_survivors.rst). The run lane_stops catches crx_core's control 103 and crx_chip's 6
+  and control 91, 98 and 99 in the sign-off draws.
 - The kit's extra rule decks are left out on crx_core; they pass on crx_chip.
 
 Known limits of the design are listed in doc/integration.rst.
@@ -127,8 +133,9 @@ Known limits of the design are listed in doc/integration.rst.
     make ci          # the landing test (models, unit benches, sign-off of the sources, crx_core through placement, early sign-off, documents)
     make signoff     # every level from a clean checkout to GDS and views, the sign-off command on each, and the project's own checks
     make views       # the hand-off views of both levels into build/views; make views-check reads them back
+    make release     # after make signoff in the same checkout: the views' sizes and checksums, then the release bars of each level
 
-A whole `make signoff` takes about 90 minutes on eight threads; `SIGNOFF_ARGS=--record` renews
+A whole `make signoff` takes about 100 minutes on eight threads (release_1_0); `SIGNOFF_ARGS=--record` renews
 runs/signoff.csv. The other targets and the folders of the repository are listed in
 doc/integration.rst, section Building from the repository.
 
