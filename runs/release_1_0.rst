@@ -43,7 +43,9 @@ release-chip              39 min      ``signoff run signoff/crx_chip.toml -j 8 -
 make release, in all      94 min 37 s 2 steps passed, release-chip failed on its tool row
 ========================= =========== ==================================================
 
-The runs/signoff.csv that ``--record`` wrote equals the committed one: every recorded figure is
+The landing test (``.ci/run``) of c7daedf ran on the same machine during the first 53 minutes of
+``make signoff``, so the builds and signoff-core took longer than alone. The runs/signoff.csv that
+``--record`` wrote equals the committed one: every recorded figure is
 the same as in make_signoff_2.
 
 make signoff
