@@ -95,6 +95,15 @@ request cycle, and the value loaded one cycle early equals the design's. The nex
 hold_wdata comes at least 8 spi_clk edges later. This holds because the holding register is stable
 across the crossing, which the proof cannot assume, so the proof stays undecided.
 
+No proof settles any of the three. Each was tried after release 1.0 on its own module, with the
+drawn change applied to a copy of the module: the equivalence tool did not accept the module's
+SystemVerilog as the jobs were written (the package and, after conversion to plain Verilog, a
+register that it reported as never read), and a bounded check of six cycles in Yosys either
+stopped on a memory cell (mutant 18) or passed where the module's own output chan_k must differ
+(mutant 3), so it was not taken as a result. Each mutant changes an output of its own module, so
+a proof needs the enclosing level or stated input assumptions, and none was run. The three
+arguments above stand as arguments.
+
 Mutants that a case could show
 ------------------------------
 

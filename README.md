@@ -121,10 +121,13 @@ Open:
 - crx_core's global route ends with one track of overflow on a single Metal2 gcell edge where the
   router reports free tracks (signoff/pending); four attempts are in runs/core_channel_regions.rst.
 - Surviving mutants: crx_core's 3 and 18 and crx_chip's control 94 are argued to change no
-  output; crx_core's control 98, 105 and 107 and crx_chip's 0, 4 and control 92 still need cases
+  output (a proof on each module alone did not run, and no proof settles them); crx_core's control 98, 105 and 107 and crx_chip's 0, 4 and control 92 still need cases
   (runs/mutant_survivors.rst). The run lane_stops catches crx_core's control 103 and crx_chip's 6
   and control 91, 98 and 99 in the sign-off draws.
 - The kit's extra rule decks are left out on crx_core; they pass on crx_chip.
+- Release 1.1, the bin mask registers BIN_MASK_0 to BIN_MASK_2 and MASK_COUNT with ID 0xC0A2,
+  made as a functional ECO of crx_core on release 1.0's routed database: not started. Release 1.0
+  stays the buildable and signed-off release.
 
 Known limits of the design are listed in doc/integration.rst.
 
