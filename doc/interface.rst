@@ -311,8 +311,8 @@ not touch it.
    * - 0x00
      - ID
      - RO
-     - 0xC0A1
-     - [15:0] identification
+     - 0xC0A2
+     - [15:0] identification, 0xC0A1 in revision 1.0
    * - 0x01
      - CONTROL
      - RW
@@ -390,6 +390,27 @@ not touch it.
      - RW
      - 0
      - aborted records sent
+   * - 0x10
+     - BIN_MASK_0
+     - RW
+     - 0x0000
+     - [15:0] mask of global bins 15 to 0 (revision 1.1)
+   * - 0x11
+     - BIN_MASK_1
+     - RW
+     - 0x0000
+     - [15:0] mask of global bins 31 to 16 (revision 1.1)
+   * - 0x12
+     - BIN_MASK_2
+     - RW
+     - 0x0000
+     - [15:0] mask of global bins 47 to 32 (revision 1.1)
+   * - 0x13
+     - MASK_COUNT
+     - RW
+     - 0
+     - detections of masked bins, discarded at the arbiter's input
+       (revision 1.1)
 
 CONTROL[1] and CONTROL[4:2] hold their reset while they are 1, and software
 writes 1 and then 0. SYNC_LENGTH clamps the whole 16-bit written value into 8
@@ -404,15 +425,30 @@ bit SYNC_LENGTH - 1. The pattern resets to 24'h89BED6, which has 10 zeros in
 the reset length and threshold. The pattern of the packets to be captured is
 written before capture is enabled.
 
-The six counters are 16 bits wide, saturate at 0xFFFF and count from the reset
-of the register file. A write sets a counter to the written value. Every
-detection raised by a pipe counts exactly once, in one of DETECT_COUNT,
-MERGE_COUNT, DROP_FULL_COUNT and DROP_OLD_COUNT, when it leaves the queue or
-is refused. DROP_OLD_COUNT also counts waiting entries dropped for their age,
-so the detections raised equal the sum of the four less those entries.
-ABORT_COUNT counts one per aborted replay. DROP_FULL_COUNT and DROP_OLD_COUNT
-can count two in one cycle and the other counters one. A counter reads an
-event one or two cycles after it happens.
+Revision 1.0 has the registers up to 0x0F, and 0x10 to 0x13 read 0 and
+ignore writes there. Revision 1.1 adds the bin mask and MASK_COUNT, and its
+ID reads 0xC0A2.
+
+The seven counters are 16 bits wide, saturate at 0xFFFF and count from the
+reset of the register file. A write sets a counter to the written value.
+Every detection raised by a pipe counts exactly once, in one of DETECT_COUNT,
+MERGE_COUNT, DROP_FULL_COUNT, DROP_OLD_COUNT and MASK_COUNT. It counts in
+MASK_COUNT when its bin is masked as it reaches the arbiter's input, and
+otherwise in one of the other four when it leaves the queue or is refused.
+DROP_OLD_COUNT also counts waiting entries dropped for their age, so the
+detections raised equal the sum of the five less those entries. ABORT_COUNT
+counts one per aborted replay. DROP_FULL_COUNT, DROP_OLD_COUNT and
+MASK_COUNT can count two in one cycle and the other counters one. A counter
+reads an event one or two cycles after it happens.
+
+Bit b of the mask {BIN_MASK_2, BIN_MASK_1, BIN_MASK_0} covers global bin b,
+numbered as in Euporie-CRX Specification, section Bins and frequencies. A
+detection of a masked bin takes no place in the queue, is never refused,
+opens and merges into no entry, and counts in MASK_COUNT. The mask acts on
+detections that arrive after a write, and never on queued detections, open,
+waiting or replaying entries, or running replays. The specification's section
+Bin mask gives what a mask written in mid-capture does to a packet whose
+detections span a masked and an unmasked bin.
 
 STATUS[0] is 1 while capture runs, from the end of the start state after an
 enable until the drain starts. STATUS[1] is 1 from the cycle after the write
@@ -637,6 +673,22 @@ resource, and states where the order is free.
    * - REPLAY_LENGTH written while replays run
      - Running replays keep the length loaded at their grant. Later grants
        take the new value.
+   * - BIN_MASK_n written in the cycle a detection of a bin that it
+       changes leaves its pipe (revision 1.1)
+     - The order is free. A detection valid at the pipe output from the
+       second cycle after the write reaches the register file is tested
+       against the new mask. Detections already queued, entries and
+       running replays are not affected.
+   * - Masked detections from both pipes in one cycle (revision 1.1)
+     - Both are discarded and MASK_COUNT counts two.
+   * - A masked detection of one pipe and an unmasked detection of the
+       other in one cycle (revision 1.1)
+     - The unmasked detection enters the queue as if it had arrived alone,
+       and is refused only when the queue holds four.
+   * - SPI write to MASK_COUNT in a cycle in which a masked detection
+       counts (revision 1.1)
+     - The write wins and that cycle's count is lost, as for the other
+       counters.
 
 .. list-table:: First access after each reset
    :header-rows: 1

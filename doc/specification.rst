@@ -1133,7 +1133,8 @@ detection in bin 1 opened a second entry for the same packet.
 
 Every detection raised by a pipe is counted exactly once, when it leaves the
 queue or is refused, in one of DETECT_COUNT, MERGE_COUNT, DROP_FULL_COUNT and
-DROP_OLD_COUNT. DROP_OLD_COUNT also counts the waiting entries dropped at the
+DROP_OLD_COUNT (revision 1.0). Revision 1.1 adds MASK_COUNT for detections of
+masked bins (`Bin mask`_). DROP_OLD_COUNT also counts the waiting entries dropped at the
 age limit, so the detections raised equal the sum of the four counters less
 those entries. A detection whose lane stops on its way to the head of the
 queue is marked and removed there, because its sync start belongs to the
@@ -1181,6 +1182,55 @@ and its first and only record is an aborted header.
      - The entry is not free for a detection until the next cycle.
    * - a slot finishes
      - The slot can be granted from the next cycle on.
+
+Bin mask
+--------
+
+Revision 1.1 adds a bin mask, so that known interferers (a fixed carrier, a
+Wi-Fi channel) take no place among the eight entries and the replay slots go
+to the packets being looked for. Revision 1.0 has no mask and behaves as with
+a mask of all zeros.
+
+BIN_MASK_0, BIN_MASK_1 and BIN_MASK_2 hold a 48-bit mask, in which bit b
+covers global bin b (`Bins and frequencies`_). The mask is applied where the
+detections of the pipes are registered at the arbiter's input, in cycle d + 1
+for a detection valid at the pipe output in cycle d. A detection whose bin is
+masked is discarded there. It takes no place in the queue, is never refused,
+opens no entry, merges into none and is matched against none, and it counts
+in MASK_COUNT. A masked detection of pipe 0 does not change what happens to a
+detection of pipe 1 in the same cycle, which enters the queue as if it had
+arrived alone. MASK_COUNT counts two when both pipes raise a masked detection
+in one cycle.
+
+Every detection raised by a pipe then counts exactly once, in one of
+DETECT_COUNT, MERGE_COUNT, DROP_FULL_COUNT, DROP_OLD_COUNT and MASK_COUNT.
+The detections raised equal the sum of the five counters less the waiting
+entries dropped at the age limit.
+
+The mask registers are written like the other settings. A detection that is
+valid at the pipe output from the second cycle after the write reaches the
+register file is tested against the new mask, and one valid earlier against
+the old mask. Because that cycle cannot be placed against a detection from
+SPI, the order of a mask write and a detection of the bin that it changes is
+free. A mask written in mid-capture acts only on detections that arrive
+afterwards:
+
+* detections already queued or registered at the input, open, waiting and
+  replaying entries, and running replays are not affected, so an open entry in
+  a bin that is masked later still merges later detections of unmasked bins,
+  and it is replayed from the bin and sync start that it holds,
+* a packet whose detections span a masked and an unmasked bin is replayed
+  from its best unmasked detection, or from an entry opened before the write,
+  and its masked detections count in MASK_COUNT,
+* because a masked detection widens no cover, a masked bin between two
+  unmasked bins of one packet can leave the packet in two entries (the
+  Nyquist case of bins 1, 0 and 16 with bin 0 masked, `Arbiter`_), so the
+  packet can take two replay slots. Masking bins 0 and 16 of a lane edge
+  together with their neighbours avoids that.
+
+Clearing a mask bit lets the bin's next detection enter the queue as usual.
+A bin that was masked while its histories filled raises its detections at
+once when it is cleared, since the pipes do not see the mask.
 
 Replay slots
 ============
