@@ -2018,27 +2018,130 @@ module crx_tb;
 `include "tb/crx_tb_entries.svh"
 `include "tb/crx_tb_lane_stops.svh"
 
-  task automatic run_test(input string name);
-    note($sformatf("run %s, core_clk period %0.3f ns", name, period_ns));
-    case (name)
-      "spi": run_spi();
-      "host": run_host();
-      "channelizer": run_channelizer();
-      "idle": run_idle();
-      "workload": run_workload();
-      "merge": run_merge();
-      "ring": run_ring();
-      "resets": run_resets();
-      "adc_margin": run_adc_margin();
-      "test_mode": run_test_mode();
-      "lane_clear": run_lane_clear();
-      "twin_lanes": run_twin_lanes();
-      "adc_pause": run_adc_pause();
-      "entries": run_entries();
-      "lane_stops": run_lane_stops();
-      default: fail($sformatf("unknown test %s", name));
-    endcase
-  endtask
+  // Each run starts from an initial block of its own. The simulator then compiles the runs as
+  // separate routines, which takes minutes instead of most of an hour for one routine of all runs.
+  bit run_started;
+  bit run_ended;
+
+  initial begin
+    wait (run_started);
+    if (test_name == "spi") begin
+      run_spi();
+      run_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "host") begin
+      run_host();
+      run_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "channelizer") begin
+      run_channelizer();
+      run_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "idle") begin
+      run_idle();
+      run_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "workload") begin
+      run_workload();
+      run_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "merge") begin
+      run_merge();
+      run_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "ring") begin
+      run_ring();
+      run_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "resets") begin
+      run_resets();
+      run_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "adc_margin") begin
+      run_adc_margin();
+      run_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "test_mode") begin
+      run_test_mode();
+      run_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "lane_clear") begin
+      run_lane_clear();
+      run_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "twin_lanes") begin
+      run_twin_lanes();
+      run_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "adc_pause") begin
+      run_adc_pause();
+      run_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "entries") begin
+      run_entries();
+      run_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "lane_stops") begin
+      run_lane_stops();
+      run_ended = 1'b1;
+    end
+  end
 
   initial begin
     $timeformat(-9, 1, "", 0);
@@ -2072,7 +2175,15 @@ module crx_tb;
     end
     // reset edges after time zero, so four-state simulation sees them
     #(10.0);
-    run_test(test_name);
+    note($sformatf("run %s, core_clk period %0.3f ns", test_name, period_ns));
+    if (test_name inside {"spi", "host", "channelizer", "idle", "workload",
+                          "merge", "ring", "resets", "adc_margin", "test_mode",
+                          "lane_clear", "twin_lanes", "adc_pause", "entries", "lane_stops"}) begin
+      run_started = 1'b1;
+      wait (run_ended);
+    end else begin
+      fail($sformatf("unknown test %s", test_name));
+    end
     finish_run();
   end
 
