@@ -2,6 +2,7 @@ TOOLS_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 
 # synthesis
 SYNTHESIS = gatesyn $(TOOLS_DIR)/synth.tcl
+SYNTHESIS_ECO = gatesyn $(TOOLS_DIR)/synth_eco.tcl
 
 # layout: the router runs OpenROAD's scripts and the stock flow
 export OPENROAD_EXE := $(shell command -v laypnr)
