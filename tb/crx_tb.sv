@@ -1684,6 +1684,9 @@ module crx_tb;
       fail($sformatf("the packets in bins 6 and 9 were replayed %0d and %0d times, expected once together",
                      pkt_replays[3], pkt_replays[4]));
     end
+
+    // a packet at 16 MHz whose first detection lies in bin 0
+    run_nyquist_lead();
   endtask
 
   // ring limits
@@ -1744,6 +1747,9 @@ module crx_tb;
     check_slots_idle();
     check_outcomes(1'b0);
     check_counters();
+
+    // the age limits of a waiting entry and of a first record, each met in its cycle
+    run_ring_limits();
   endtask
 
   // ADC clocks 2.9% fast with 45% and 55% duty
@@ -2016,7 +2022,11 @@ module crx_tb;
 `include "tb/crx_tb_twin_lanes.svh"
 `include "tb/crx_tb_adc_pause.svh"
 `include "tb/crx_tb_entries.svh"
+`include "tb/crx_tb_stop_lengths.svh"
 `include "tb/crx_tb_lane_stops.svh"
+`include "tb/crx_tb_ring_limits.svh"
+`include "tb/crx_tb_nyquist.svh"
+`include "tb/crx_tb_test_capture.svh"
 
   // Each run starts from an initial block of its own. The simulator then compiles the runs as
   // separate routines, which takes minutes instead of most of an hour for one routine of all runs.
@@ -2137,6 +2147,14 @@ module crx_tb;
 
   initial begin
     wait (run_started);
+    if (test_name == "stop_lengths") begin
+      run_stop_lengths();
+      run_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
     if (test_name == "lane_stops") begin
       run_lane_stops();
       run_ended = 1'b1;
@@ -2178,7 +2196,7 @@ module crx_tb;
     note($sformatf("run %s, core_clk period %0.3f ns", test_name, period_ns));
     if (test_name inside {"spi", "host", "channelizer", "idle", "workload",
                           "merge", "ring", "resets", "adc_margin", "test_mode",
-                          "lane_clear", "twin_lanes", "adc_pause", "entries", "lane_stops"}) begin
+                          "lane_clear", "twin_lanes", "adc_pause", "entries", "stop_lengths", "lane_stops"}) begin
       run_started = 1'b1;
       wait (run_ended);
     end else begin

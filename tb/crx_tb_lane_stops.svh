@@ -1,5 +1,5 @@
-  // The run lane_stops holds three parts, entries, adc_pause and twin_lanes, one after the other,
-  // so that the bench keeps to twelve runs. entries runs first, from time zero as a run of its own
+  // The run lane_stops holds four parts, entries, adc_pause, twin_lanes and stop_lengths, one after
+  // the other, so that the bench keeps to twelve runs. entries runs first, from time zero as a run of its own
   // would, since it needs lanes with no case loaded. Before each later part the ADC clocks are
   // held and released again at the phases that they take at time zero, counted from a falling
   // edge of core_clk as the core clock starts, the bench's lane and slot records are cleared as at
@@ -41,12 +41,14 @@
   endtask
 
   task automatic run_lane_stops();
-    // entries sets watchdog_ns as it starts; the watchdog then adds the budgets of the two later
+    // entries sets watchdog_ns as it starts; the watchdog then adds the budgets of the three later
     // parts and of the restarts between them
-    watchdog_extra_ns = 700000.0 + 800000.0 + 1000.0;
+    watchdog_extra_ns = 700000.0 + 800000.0 + 400000.0 + 1500.0;
     run_entries();
     restart_as_at_time_zero("adc_pause");
     run_adc_pause();
     restart_as_at_time_zero("twin_lanes");
     run_twin_lanes();
+    restart_as_at_time_zero("stop_lengths");
+    run_stop_lengths();
   endtask

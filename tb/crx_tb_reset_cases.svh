@@ -29,6 +29,7 @@
       end
     end
     expect_status(1'b1, "after test_mode with rst_n high");
+    run_test_mode_capture();
   endtask
 
   // lane 2 cleared late, behind lanes 0 and 1 held in reset

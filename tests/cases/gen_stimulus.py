@@ -25,6 +25,7 @@ LANES = 3
 PATTERN = 0x6B2A71
 SYNC_LENGTH = 24
 THRESHOLD = 22
+MERGE_WINDOW = 4
 
 # info file layout
 INFO_HEADER = 9
@@ -60,7 +61,7 @@ def gfsk(bits, index=0.5):
 
 
 class Packet:
-    def __init__(self, freq_mhz, start_us, amplitude=40.0, payload=24, flags=0):
+    def __init__(self, freq_mhz, start_us, amplitude=40.0, payload=24, flags=0, delay=None, gain=None):
         self.freq = freq_mhz
         self.start = int(round(start_us * RATE_MHZ))
         self.amplitude = amplitude
@@ -68,6 +69,9 @@ class Packet:
         self.flags = flags
         self.bits = None
         self.edge = abs(round(self.freq) % 2) == 1
+        # per lane, in samples and as a factor, for a lane whose front end delays or amplifies the packet
+        self.delay = dict(delay or {})
+        self.gain = dict(gain or {})
 
     def lane_offsets(self):
         """Lanes that see the packet and its frequency there (MHz from the lane centre)."""
@@ -119,7 +123,9 @@ class Case:
         self.samples = int(round(duration_us * RATE_MHZ))
         self.packets = list(packets)
         self.tones = list(tones)
-        self.noise = noise
+        # one noise level for all lanes, or one for each lane
+        self.noise = tuple(noise) if isinstance(noise, (tuple, list)) else (noise,) * LANES
+        self.lead = None
         self.seed = seed
         self.bins_lanes = tuple(bins_lanes)
         self.bins_frames = bins_frames
@@ -132,18 +138,20 @@ class Case:
         for packet in self.packets:
             envelope = packet.envelope(rng)
             carrier_phase = rng.uniform(0, 2 * math.pi)
-            stop = min(self.samples, packet.start + len(envelope))
-            index = np.arange(packet.start, stop)
             for lane, offset in packet.lane_offsets():
+                start = packet.start + packet.delay.get(lane, 0)
+                stop = min(self.samples, start + len(envelope))
+                index = np.arange(packet.start, packet.start + stop - start)
                 rotation = np.exp(1j * (2 * math.pi * offset / RATE_MHZ * index + carrier_phase))
-                signal[lane, packet.start:stop] += packet.amplitude * envelope[:stop - packet.start] * rotation
+                signal[lane, start:stop] += (packet.amplitude * packet.gain.get(lane, 1.0) * envelope[:stop - start]
+                                             * rotation)
         for tone in self.tones:
             part = slice(tone.start, tone.stop)
             signal[tone.lane][part] += tone.amplitude * np.exp(1j * 2 * math.pi * tone.freq / RATE_MHZ * n[part])
         words = []
         for lane in range(LANES):
-            noisy = signal[lane] + self.noise * (rng.standard_normal(self.samples)
-                                                 + 1j * rng.standard_normal(self.samples))
+            noisy = signal[lane] + self.noise[lane] * (rng.standard_normal(self.samples)
+                                                       + 1j * rng.standard_normal(self.samples))
             i = np.clip(np.round(noisy.real), -128, 127).astype(np.int64)
             q = np.clip(np.round(noisy.imag), -128, 127).astype(np.int64)
             words.append((i, q))
@@ -266,6 +274,45 @@ def check_plan(case):
                         raise SystemExit(f"{case.name}: packets {a} and {b} meet in bins {bin_a} and {bin_b}")
 
 
+def lead_order(case, words):
+    """The lead bin's detections all come before any detection of a bin that neighbours it only through
+    the Nyquist alias, in every alignment, with the lanes aligned alike as in a run whose ADC clocks
+    share one phase.
+
+    In the lead bin's lane such a bin may detect in the frame of the last lead detection, because its
+    beat comes later. In another lane it must detect a whole frame later, because the order of frames
+    of different lanes that end together is not fixed. The first detection of another lane must still
+    join the entry of the lead bin, so it comes within MERGE_WINDOW - 1 frames of the first lead
+    detection, a frame inside the limit because the arbiter takes the write indices a cycle early, and
+    it beats every lead detection on score and magnitude, so that the entry takes its age.
+    """
+    lane, bin_index = case.lead
+    alias_bins = [b for b in range(48) if neighbour(bin_index, b) and abs(b - bin_index) > 1]
+    problems = []
+    for phase in range(PHASES):
+        found = {other: detections(*words[other], other, case.pattern)[phase] for other in range(LANES)}
+        lead_frames = [frame for frame, hit in found[lane] if hit.bin == bin_index]
+        if not lead_frames:
+            problems.append(f"phase {phase}: no detection in bin {bin_index}")
+            continue
+        for other in range(LANES):
+            for frame, hit in found[other]:
+                if hit.bin in alias_bins and frame < max(lead_frames) + (other != lane):
+                    problems.append(f"phase {phase}: bin {hit.bin} detects in frame {frame}, bin {bin_index} "
+                                    f"until frame {max(lead_frames)}")
+        others = sorted(((frame, hit) for other in range(LANES) if other != lane for frame, hit in found[other]),
+                        key=lambda item: (item[0], item[1].bin))
+        if not others:
+            problems.append(f"phase {phase}: no detection outside lane {lane}")
+            continue
+        frame, hit = others[0]
+        best = max((lead.score, lead.mag) for _, lead in found[lane])
+        if frame > min(lead_frames) + MERGE_WINDOW - 1 or (hit.score, hit.mag) <= best:
+            problems.append(f"phase {phase}: the first detection of another lane, {hit} in frame {frame}, "
+                            f"would not take the entry of bin {bin_index}")
+    return problems
+
+
 def write_hex(path, values, digits):
     mask = (1 << (4 * digits)) - 1
     path.write_text("".join(f"{int(v) & mask:0{digits}x}\n" for v in values))
@@ -289,6 +336,8 @@ def write_case(case, check=True):
         seed = case.seed + 1000 * attempt
         words = case.lane_signals(seed)
         problems = verify(case, words) if check else []
+        if check and case.lead is not None:
+            problems += lead_order(case, words)
         if not problems:
             break
         print(f"{case.name}: seed {seed} rejected ({len(problems)} problems, first: {problems[0]})")
@@ -442,6 +491,23 @@ def cases():
         Packet(centre(0, 6), 44.0, 40.0, payload=0, flags=FLAG_ANY),
         Packet(centre(0, 9), 44.0, 34.0, payload=0, flags=FLAG_ANY),
     ], seed=1, pattern=PATTERN ^ 0x20))
+
+    # ring limits: lane 2's packet takes entry 0 and slot 0 first, lane 0's three packets take the other
+    # slots and lane 1's packet waits for slot 0. Lane 2's second packet comes 15 us later, in another
+    # bin, when entry 0 is free again.
+    limits = [Packet(centre(0, k), 1.0, 30.0, payload=0, flags=FLAG_ANY) for k in (2, 6, 10)]
+    limits += [Packet(centre(1, 6), 1.0, 30.0, payload=0, flags=FLAG_ANY)]
+    limits += [Packet(centre(2, 6), 1.0, 30.0, payload=0, flags=FLAG_ANY)]
+    limits += [Packet(centre(2, 12), 16.0, 30.0, payload=0, flags=FLAG_ANY)]
+    result.append(Case("limits", 52.0, limits, seed=101))
+
+    # a packet at 16 MHz, the alias of lane 0's lowest bin and the lowest bin of lane 1. Lane 0 takes it
+    # noisy and lane 1 takes it 24 samples later at twice the level, so that bin 0 detects before bins
+    # 15, 16 and 17 and never after them, and lane 1's detections, within the merge window, win.
+    nyquist = Case("nyquist", 64.0, [Packet(16.0, 1.0, delay={1: 24}, gain={1: 2.0})], noise=(24.0, 1.0, 1.0),
+                   seed=8008)
+    nyquist.lead = (0, 0)
+    result.append(nyquist)
 
     # a packet every 10 us, each lane in turn
     bins = [[3, 9, 13], [5, 11, 1], [7, 14, 4]]
