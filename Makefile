@@ -5,6 +5,8 @@ include $(ROOT)/flow/crx_chip/chip.mk
 include $(ROOT)/verify/verify.mk
 include $(ROOT)/model/murphi/model.mk
 include $(ROOT)/flow/views.mk
+include $(ROOT)/eco/eco.mk
+include $(ROOT)/eco/core_eco.mk
 
 .PHONY: ci test units model-checks bench docs signoff-rtl signoff-rtl-core early \
   place signoff signoff-core signoff-chip scan-sim-chip flat-utilization exit-figures release release-core release-chip
