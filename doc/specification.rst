@@ -1845,13 +1845,18 @@ it belongs to.
      - a packet on the Nyquist frequency between two lanes takes one slot,
        an edge-channel packet is flagged, a packet seen in three bins ends
        in one replay, and a second packet in a bin 150 us after the first is
-       replayed while the first replay still runs.
+       replayed while the first replay still runs. A packet at 16 MHz whose
+       first detection lies in bin 0 opens one entry and is replayed once.
    * - ring
      - a packet whose sync start lands on the ring index of a replay 128
        frames older in the same bin is replayed, with four slots busy a
        fifth packet waits past the age limit and is dropped, and of twelve
        packets at once exactly four are replayed while the others are
-       dropped for a full table or for their age.
+       dropped for a full table or for their age. ring_limits: in four
+       trials a slot frees from two cycles before to one cycle after a
+       waiting entry passes 118 frames, which is then replayed or dropped
+       but never both, and a first record is taken as its first sample
+       turns 127 frames old and is sent whole.
    * - resets
      - in mid-traffic and mid-record, rst_n followed by a write in the first
        spi_clk cycle after it, a lane reset of each lane alone, a core reset,
@@ -1872,7 +1877,9 @@ it belongs to.
      - every register and counter away from its reset value and capture on,
        then test_mode entered and left with rst_n high. All registers read
        back unchanged and capture stays active, because in test_mode every
-       reset follows rst_n.
+       reset follows rst_n. Then rst_n is pulsed in test_mode in mid-record
+       and capture enabled in test_mode, and the packets that follow are
+       replayed as after any reset.
    * - lane_clear
      - all lanes silent with an all-ones pattern of length 8 and a threshold
        of 8, so that every bin raises edge detections. In each of 34 trials
@@ -1882,7 +1889,7 @@ it belongs to.
        The two pipes take the same beats, so the four counters must grow by
        an even number in every trial.
    * - lane_stops
-     - three parts in one run, each started as a run starts, with the ADC
+     - four parts in one run, each started as a run starts, with the ADC
        clocks at their time-zero phases. entries: lane 1 stopped at 24
        points around its first detections after a lane reset, the counters
        growing by an even number each time; then the entry table filled from
@@ -1894,10 +1901,22 @@ it belongs to.
        an aborted record. twin_lanes: lane 2 takes lane 1's samples, packet
        and ADC clock edges, and after the chip reset, a lane reset of both
        lanes together and capture off and on, every replayed sample of lane 1
-       equals lane 2's at the same bin and ring index.
+       equals lane 2's at the same bin and ring index. stop_lengths: adc_clk0
+       paused for 680 ns as a record of a lone slot 0 replay of lane 0
+       starts, which must end the replay with an aborted record, and a long
+       stop of lane 0 in which STATUS must show lane 0 not alive at every
+       read.
 
 A copy of the testbench with a fault injected (one host word dropped or
 repeated, Q paired with the wrong I) fails.
+
+Revision 1.1's testbench is release 1.0's with a patch, run on the patched RTL
+(`Functional ECO of revision 1.1`_). It adds to spi every mask bit written and
+read back, the reset of the mask registers by rst_n and not by the core reset,
+ID 0xC0A2, and MASK_COUNT written and saturating, and to channelizer the
+generated case mask: masks written before capture and in mid-traffic, packets
+of masked bins that raise nothing and count in MASK_COUNT, a packet seen in a
+masked and an unmasked bin, and the accounting with five counters.
 
 The sign-off command checks the testbench on RTL and netlists, equivalence,
 clock-domain crossings, timing in both modes at the slow and fast corners
@@ -1992,6 +2011,28 @@ setup and at the fast corner for hold. The targets are the specification's.
      - about 39,800 in all (`Cell count by unit`_)
      - 36,888 and 2,916 after synthesis
 
+Functional ECO of revision 1.1
+==============================
+
+Revision 1.1 is made as a functional ECO of crx_core on the final layout of
+release 1.0, which stays as it is and builds as before. The change of the RTL,
+the reference model and the testbench is kept as patches that make applies to
+a copy of the sources (``make eco-src``), and the ECO stage (``make eco-core``)
+adds the new logic to release 1.0's final database. The new logic is
+synthesized alone, its registers named as a synthesis of the patched RTL names
+them, and joined to the nets of the registers that it extends: the write and
+read paths of the register file and the input registers of the arbiter.
+
+The stage adds 667 cells and moves, resizes or removes none of release 1.0's
+cells, apart from 2,946 fill cells on whose sites new cells stand (run
+core_eco_mask). The 67 new registers are scan flops inserted into chain 0, and
+they take clock leaves of their own clock with room for them or seven new leaf
+buffers. Most of the new cells stand beside the register file in the west of
+band C, and the mask selects of the two pipes' bins lie between it and the
+arbiter's input registers in band B (doc/img/crx_core_eco_cells.png). Ports,
+pins, pin order and outline are those of release 1.0, so crx_chip takes the
+ECO'd crx_core without a change of its own layout.
+
 Revision history
 ================
 
@@ -2006,3 +2047,8 @@ Revision history
        routed, filled and sealed, with their hand-off views, pad order and
        exit-criteria figures, at commit c7daedf. Its run record, release_1_0,
        gives the verdicts of both levels and the views' checksums.
+   * - 1.1
+     - The bin mask (BIN_MASK_0 to BIN_MASK_2, MASK_COUNT) and ID 0xC0A2, made
+       as a functional ECO of crx_core (`Functional ECO of revision 1.1`_).
+       Specified, patched and tested on the RTL, and the ECO stage built on
+       release 1.0's layout. Not yet signed off or released.

@@ -200,7 +200,7 @@ Table
      - 98
      - crx_framer.sv:232
      - out_valid never reset
-     - open, test_mode only
+     - caught by test_mode (mut13)
    * - crx_core
      - control
      - 103
@@ -212,25 +212,25 @@ Table
      - 105
      - crx_replay.sv:89
      - take_q stuck at 0 in !take_q of u_replay0
-     - open
+     - caught by ring (ring_limits, mut13)
    * - crx_core
      - control
      - 107
      - crx_fft16.sv:404
-     - alive_count[2] inverted in lane 0's decrement
-     - open: the draw changes the hold at zero, not the hand-applied decrement
+     - alive_count[2] inverted on the hold at zero of lane 0's count
+     - caught by lane_stops (stop_lengths, mut13)
    * - crx_chip
      - all
      - 0
      - crx_arbiter.sv:350
      - entry_age_next <= WAIT_AGE_LIMIT stuck at 1 in candidate
-     - open
+     - caught by ring (ring_limits, mut13)
    * - crx_chip
      - all
      - 4
      - crx_pkg.sv:55
      - bit 4 of 16 * lane + 16 inverted in head_neighbours_q
-     - open
+     - open: the case nyquist does not reach it (mut13)
    * - crx_chip
      - all
      - 6
@@ -247,8 +247,8 @@ Table
      - control
      - 92
      - crx_replay.sv:150
-     - !finish stuck at 0 in abort_pending of u_replay0
-     - open: the draw changes u_replay0 alone, not every slot as by hand
+     - !finish held at 1 in abort_pending of u_replay0
+     - argued (Cases for the survivors of release 1.0)
    * - crx_chip
      - control
      - 94
@@ -403,4 +403,162 @@ ones:
      - 27 of 30
      - 28 of 30 (0, 4 survive)
      - 15 of 20
+     - 18 of 20 (92, 94 survive)
+
+Cases for the survivors of release 1.0
+--------------------------------------
+
+After release 1.0 each of the six reachable survivors of its draws got a case of its own, written
+against the drawn change as mutants/mutants.csv gives it. The cases are parts of existing runs,
+so the bench keeps its twelve runs. The run mut13 took both levels' draws on e1f9275 with
+``signoff run signoff/crx_LEVEL.toml --only bench,mutants,coverage -j 6 --out build/mut13_LEVEL``.
+Bench, coverage and mutants passed at both levels, and the draws are those of release 1.0.
+
+.. code-block:: text
+
+   crx_core  PASS  mutants  2 of 2 items passed, 524 s
+             survivor 3 (all), 18 (all)
+   crx_chip  PASS  mutants  2 of 2 items passed, 562 s
+             survivor 4 (all), 92 (control), 94 (control)
+
+The bench was also restructured before these cases: each run now starts from an initial block of
+its own. The simulator had inlined all runs into one routine of 180,000 lines of C++, whose
+compilation took 40 to 58 minutes of each bench build. A build now takes about 2 minutes, and all
+twelve runs printed the same lines as before on the unchanged RTL. The twelve runs took 20 s on
+the unchanged RTL in mut13's bench check, against the command's 40 s.
+
+.. list-table:: The six survivors after the new cases (run mut13)
+   :header-rows: 1
+   :widths: 10 9 8 22 20 31
+
+   * - level
+     - draw
+     - number
+     - module:line
+     - case
+     - verdict and failing line
+   * - crx_core
+     - control
+     - 98
+     - crx_framer.sv:232
+     - test_mode, rst_n in mid-record
+     - caught: "packet 0 (sync at ADC sample 288) replayed 0 times, expected once"
+   * - crx_core
+     - control
+     - 105
+     - crx_replay.sv:89
+     - ring, ring_limits
+     - caught: "unexpected aborted record for slot 0 bin 22"
+   * - crx_core
+     - control
+     - 107
+     - crx_fft16.sv:404
+     - lane_stops, stop_lengths
+     - caught: "register 0x02 read 0 with adc_clk0 stopped read 0x001d, expected 0x0019 under
+       mask 0x001f"
+   * - crx_chip
+     - all
+     - 0
+     - crx_arbiter.sv:350
+     - ring, ring_limits
+     - caught: "24 entries opened, but 23 replays and 2 entries dropped at the age limit"
+   * - crx_chip
+     - all
+     - 4
+     - crx_pkg.sv:55
+     - merge, nyquist
+     - open: the case does not reach the drawn change (below)
+   * - crx_chip
+     - control
+     - 92
+     - crx_replay.sv:150
+     - lane_stops, stop_lengths
+     - argued to change no output (below); the part catches the change applied by hand to slot 0
+
+Each verdict repeats with the command in mutants/runs/NUMBER.log.cmd of that level's folder.
+
+* Core control 98 (test_mode). rst_n is pulsed in test_mode while a record is on the port, so
+  that the framer's output register holds a word. In test_mode every reset follows rst_n, and the
+  root clock gates close as their enables reset, so only the reset empties that register. Capture
+  is then enabled in test_mode, where the start state does not hold the datapath in reset, and
+  after test_mode falls the packets of the case alias must be replayed as after any reset. The
+  mutant keeps the word valid and the framer stalls, so no packet is replayed. This answers the
+  question of the start value: the bench cannot choose the start value of out_valid, which the
+  sign-off command's random start sets, but a reset in mid-record reaches the same state from
+  inputs alone.
+* Core control 105 and chip 0 (ring, part ring_limits, generated case limits). Chip 0 changes the
+  candidate logic of entry 0 alone, so entry 0 stays a candidate after its frame takes it past 118
+  frames. The drop of too-old entries and the oldest-first grant both take the lowest entry first,
+  so entry 0 is dropped in the cycle after that frame, whatever the number of other too-old
+  entries, and a slot that frees in that cycle lets the mutant grant and drop entry 0 together.
+  Core 105 drops the skip of the read guard in the cycle after a take in slot 0, so slot 0 aborts
+  when its record is taken in the cycle of the frame that brings the first sample to 127 frames
+  or in the next. The case fills the slots from lanes 0 and 2, lets a lane 1 packet wait for
+  slot 0 behind three first records of lane 0, and writes a lane 0 reset by SPI in four trials,
+  two cycles before to one cycle after the age limit of a late packet. The checks: REPLAY_COUNT
+  plus DROP_OLD_COUNT never exceeds DETECT_COUNT (equal on the design: 24 entries, 21 replayed,
+  3 dropped), some first record of slot 0 has a lag of exactly 127 frames, and one trial frees a
+  slot in the cycle after the limit.
+* Core control 107 (lane_stops, part stop_lengths). A stopped lane 0's count goes from 0 to 4
+  and down again, so lane_alive of lane 0 is 1 in four cycles of five. The arbiter still sees the
+  lane stopped once in five cycles, which frees its entries and sets the abort of its replays as
+  the design does, so only STATUS[2] differs. The long stop of the part stops adc_clk0 for about
+  15 us during a replay of lane 0 and reads STATUS five times, each of which must give 0x0019
+  under the mask 0x001F. The replay must end with one aborted record, and all lanes must be alive
+  3 us after the clock runs again.
+* Chip control 92. The drawn change holds ``!finish`` at 1 (finish stuck at 0 at the inverter's
+  input), so abort_pending loads abort_now also in the cycle in which the slot's last or aborted
+  record is taken. The slot is then idle with abort_pending at 1 until its next grant, which loads
+  abort_pending from the lane's state as in the design. While the slot is idle abort_pending
+  reaches only the registered outputs aborting and eligible, and eligible is 0 because busy is 0.
+  In the grant cycle aborting shows the stale 1 for one cycle, in which eligible is still 0. The
+  framer reads a slot's aborting only for an eligible slot, or for the slot that it selected while
+  that slot was eligible, so the stale value is never read, and no input sequence can change an
+  output. No proof was run. The earlier entry for 92 in this record described the other change
+  (a pending abort dropped, as core control 103 does in slot 3), and that change applied by hand
+  to slot 0 is caught by adc_pause and by the short stop of stop_lengths: adc_clk0 paused for
+  680 ns (92 cycles) as the header of a middle record of slot 0 arrives. The pause is derived from
+  the specification's latency from a window's last sample to its frame (26 to 69 cycles) and the
+  framer's last read about 220 cycles after the header, so lane 0 stops for at least 15 cycles
+  and runs again at least 20 cycles before slot 0 can be taken. It holds at a core_clk of
+  7.352 ns only.
+* Chip 4 (merge, part nyquist, generated case nyquist). The case plays a packet at 16 MHz with lane
+  0 noisy and lane 1 24 samples later at twice the level, so that bin 0 detects first in every
+  alignment, and requires one entry and one replay. It passes on the design and on the drawn
+  mutant, so the case does not reach the change as drawn (bit 4 of ``16 * lane + 16`` on pin B of
+  the mux into head_neighbours_q). Why it does not was not worked out, and the survivor stays
+  open.
+
+Weaknesses of these cases:
+
+* ring_limits meets windows of one and two core_clk cycles. The specification fixes the ages and
+  the order of events but not the cycle of a frame against the port's word grid or against an SPI
+  write, so both placements (the trial's phase against host_clk_out, and LIMITS_RESET_NS) were
+  found on this design by simulation with a probe of internal signals outside the repository. A
+  change of the slot schedule, the framer or the SPI bridge by a few cycles within the
+  specification can move either window out of the trials. The part then fails its own coverage
+  checks (a lag of exactly 127 frames, a slot freed in the cycle after the limit) and never fails
+  a correct design on its counters or records.
+* The short stop of stop_lengths holds at the specification's core_clk period only.
+* The five STATUS reads catch core 107 only if one of them falls on a cycle in which the mutant's
+  count is not 0. In mut13 four of five did.
+
+.. list-table:: Mutants caught in the sign-off draws, after the new cases
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - level
+     - all, release_1_0
+     - all, mut13
+     - control, release_1_0
+     - control, mut13
+   * - crx_core
+     - 28 of 30
+     - 28 of 30 (3, 18 survive)
+     - 17 of 20
+     - 20 of 20
+   * - crx_chip
+     - 28 of 30
+     - 29 of 30 (4 survives)
+     - 18 of 20
      - 18 of 20 (92, 94 survive)

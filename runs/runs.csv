@@ -71,3 +71,6 @@ release_1_0,crx_core,sign-off,0.389,0.000,0.089,1,0,802311,,2026-12-22 02:14,c7d
 release_1_0,crx_chip,sign-off,1.495,0.000,0.020,,0,95938,,2026-12-22 02:58,c7daedf,"same run: SIGNOFF OPEN, 29 passed, open only on routing top_layer (tool row); mutants 28 of 30 and 18 of 20; own checks 14 of 14 passed"
 release_1_0,crx_core,release,0.389,0.000,0.089,1,0,802311,,2026-12-22 04:18,c7daedf,"release bars in the same clone: SIGNOFF PASS, 29 passed, record 20 of 20"
 release_1_0,crx_chip,release,1.495,0.000,0.020,,0,95938,,2026-12-22 04:57,c7daedf,"release bars in the same clone: SIGNOFF FAIL, 30 passed, failed only on routing top_layer (tool row), since a release allows nothing open"
+core_eco_mask,crx_core,functional ECO (release 1.1),0.389,0.000,0.088,,0,,48783,2026-12-22 22:10,cc29041,"bin mask added to release 1.0 final database: 667 cells added, none moved or removed but 2946 fill, 801 nets routed again; frozen, electrical, slack and clocks of signoff/crx_core_eco.toml passed; whole ECO sign-off not run"
+mut13,crx_chip,sources,,,,,,,,2026-12-22 22:47,e1f9275,"bench, coverage, mutants passed; crx_core 28 of 30 and 20 of 20 (3, 18 survive), crx_chip 29 of 30 and 18 of 20 (4, 92, 94 survive)"
+eco_rtl,crx_chip,sources (release 1.1),,,,,,,,2026-12-22 23:02,bde1c6b,"patched copy: lock, design, bench, coverage, mutants passed at both levels; crx_core 28 of 30 and 20 of 20, crx_chip 29 of 30 and 18 of 20"

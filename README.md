@@ -120,23 +120,34 @@ Open:
   Metal5. Tried again with the sign-off command's version 1.6d in release_1_0: unchanged.
 - crx_core's global route ends with one track of overflow on a single Metal2 gcell edge where the
   router reports free tracks (signoff/pending); four attempts are in runs/core_channel_regions.rst.
-- Surviving mutants: crx_core's 3 and 18 and crx_chip's control 94 are argued to change no
-  output (a proof on each module alone did not run, and no proof settles them); crx_core's control 98, 105 and 107 and crx_chip's 0, 4 and control 92 still need cases
-  (runs/mutant_survivors.rst). The run lane_stops catches crx_core's control 103 and crx_chip's 6
-  and control 91, 98 and 99 in the sign-off draws.
+- Surviving mutants (runs/mutant_survivors.rst, run mut13 on e1f9275): crx_core's 3 and 18 and
+  crx_chip's control 92 and 94 are argued to change no output, and no proof settles them.
+  crx_chip's 4 (the Nyquist alias of a head bin in bin 0) is still open: the case nyquist does
+  not reach the drawn change. The cases for crx_core's control 98, 105 and 107 and crx_chip's 0
+  now catch them, so crx_core's draws stand at 28 of 30 and 20 of 20, crx_chip's at 29 of 30 and
+  18 of 20.
 - The kit's extra rule decks are left out on crx_core; they pass on crx_chip.
-- Release 1.1, the bin mask registers BIN_MASK_0 to BIN_MASK_2 and MASK_COUNT with ID 0xC0A2,
-  made as a functional ECO of crx_core on release 1.0's routed database: not started. Release 1.0
-  stays the buildable and signed-off release.
+- Release 1.1, the bin mask (BIN_MASK_0 to BIN_MASK_2 and MASK_COUNT, ID 0xC0A2) made as a
+  functional ECO of crx_core on release 1.0's final database. Landed: the specification and
+  interface for revision 1.1, the RTL, model and bench changes as patches in eco/ (`make
+  eco-src`, `make eco-bench`), and the ECO stage (`make eco-core`, runs/core_eco_mask.rst: 667
+  cells added, none of release 1.0's moved or removed but fill, setup +0.389 and hold +0.088 ns;
+  frozen, electrical, slack and clocks of signoff/crx_core_eco.toml passed). Open: the whole
+  sign-off of the ECO at both levels, with the extra rule decks on crx_core, equivalence against
+  the resynthesized patched RTL, release 1.1's views, crx_chip rebuilt on them, the flat figures,
+  `make eco-signoff` and release 1.1's record. Release 1.0 stays the buildable and signed-off
+  release, and `make signoff` still builds it.
 
 Known limits of the design are listed in doc/integration.rst.
 
 ## Use
 
-    make ci          # the landing test (models, unit benches, sign-off of the sources, crx_core through placement, early sign-off, documents)
+    make ci          # the landing test (models, unit benches, sign-off of the sources of releases 1.0 and 1.1, crx_core through placement, early sign-off, documents)
     make signoff     # every level from a clean checkout to GDS and views, the sign-off command on each, and the project's own checks
     make views       # the hand-off views of both levels into build/views; make views-check reads them back
     make release     # after make signoff in the same checkout: the views' sizes and checksums, then the release bars of each level
+    make eco-bench   # release 1.1: the patches in eco/ applied to a copy in build/eco/src, and the chip bench on it
+    make eco-core    # release 1.1: the functional ECO stage on release 1.0's final crx_core, into build/eco/core
 
 A whole `make signoff` takes about 100 minutes on eight threads (release_1_0); `SIGNOFF_ARGS=--record` renews
 runs/signoff.csv. The other targets and the folders of the repository are listed in
