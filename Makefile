@@ -11,10 +11,11 @@ include $(ROOT)/eco/core_eco.mk
 .PHONY: ci test units model-checks bench docs signoff-rtl signoff-rtl-core early \
   place signoff signoff-core signoff-chip scan-sim-chip flat-utilization exit-figures release release-core release-chip
 
-# the landing test: every step runs, and the last line counts them
+# the landing test: every step runs, and the last line counts them; the eco- steps check release
+# 1.1's patched sources
 ci test:
-	$(ROOT)/scripts/run_steps.sh model-checks units signoff-rtl signoff-rtl-core core-gpl core-check \
-	  core-check-test core-equivalence early docs
+	$(ROOT)/scripts/run_steps.sh model-checks units signoff-rtl signoff-rtl-core eco-signoff-rtl eco-signoff-rtl-core \
+	  core-gpl core-check core-check-test core-equivalence early docs
 
 # reference model checks
 model-checks:

@@ -71,7 +71,8 @@ $(ECO_CORE_BUILD)/crx_core.png: $(ECO_CORE_BUILD)/crx_core.odb
 # netlist against which the ECO'd layout is compared
 ECO_CORE_SYNTH = $(ECO_CORE_BUILD)/synth
 .PHONY: eco-core-synth
-eco-core-synth: $(ECO_CORE_SYNTH)/crx_core.v
+eco-core-synth: eco-src
+	$(MAKE) --no-print-directory $(ECO_CORE_SYNTH)/crx_core.v
 $(ECO_CORE_SYNTH)/crx_core.v: $(addprefix $(ECO_SRC)/,$(CORE_RTL)) $(CORE_SDC)
 	@rm -rf $(ECO_CORE_SYNTH)/rtl
 	@mkdir -p $(ECO_CORE_SYNTH)/stages $(ECO_CORE_SYNTH)/rtl
