@@ -91,3 +91,9 @@ $(CORE_ROOT)/doc/img/crx_core_eco_cells.png: $(ECO_CORE_BUILD)/crx_core.odb $(CO
 	IMAGE_LEFS="$(CORE_LEFS)" IMAGE_DEF=$(ECO_CORE_BUILD)/img/cells.def IMAGE_FILE=$(ECO_CORE_BUILD)/img/cells.png IMAGE_WIDTH=800 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(CORE_FLOW)/image.tcl > $(ECO_CORE_BUILD)/img/cells.log 2>&1
 	magick $(ECO_CORE_BUILD)/img/cells.png -colors 64 PNG8:$@
+
+# the ECO'd layout against release 1.1's RTL, from reset, as core-equivalence-routed for release 1.0
+.PHONY: eco-core-equivalence
+eco-core-equivalence: $(ECO_CORE_BUILD)/crx_core.odb eco-core-synth
+	LIBS="$(CORE_SLOW_LIBS)" THREADS=$(ECO_CORE_THREADS) $(EQUIVALENCE) $(ECO_CORE_BUILD)/eq_routed $(ECO_CORE_BUILD)/crx_core.odb \
+	  $(ECO_CORE_SYNTH)/stages crx_core $(addprefix $(ECO_CORE_SYNTH)/rtl/,$(notdir $(CORE_RTL)))

@@ -77,9 +77,11 @@ Two faults of the first version were found by the sign-off checks and fixed in t
   loads of ``clknet_leaf_17_core_clk``, whose buf_1 had taken six new flops besides its two. A net
   driven by a cell of the smallest size now takes at most 4 loads, and a new leaf buffer 4.
 
-An earlier run of the stage was proved equivalent to release 1.0's RTL with the bin-mask patch
-applied, with scan_en held at 0 and registers matched by the equivalence tool rather than by name
-(the project's equivalence job, outside make). It has not been repeated on this run's netlist.
+``make eco-core-equivalence`` proved this run's routed netlist equal to release 1.1's RTL (the
+patched copy, synthesized by ``make eco-core-synth`` for the hints) from reset, with scan_en held
+at 0, in 2.5 minutes at 4 threads (verdict EQUIVALENT, exit 0). Release 1.0's routed netlist
+against the same RTL was found not equivalent, in the same job run by hand on an earlier
+version of the stage.
 
 Problems
 --------
@@ -95,7 +97,7 @@ Problems
 Not done
 --------
 
-The whole sign-off of the ECO (equivalence against the resynthesized patched RTL, DRC with the
+The whole sign-off of the ECO (the sign-off command's own equiv and rtl checks, DRC with the
 extra rule decks, LVS, IR drop, power and the bench on the patched RTL at the layout's level), the
 scan shift simulation through the new chain, the hand-off views of release 1.1 and crx_chip
 rebuilt on them were not run.
