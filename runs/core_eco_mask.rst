@@ -98,6 +98,6 @@ Not done
 --------
 
 The whole sign-off of the ECO (the sign-off command's own equiv and rtl checks, DRC with the
-extra rule decks, LVS, IR drop, power and the bench on the patched RTL at the layout's level), the
+extra rule decks, LVS, IR drop and power), the
 scan shift simulation through the new chain, the hand-off views of release 1.1 and crx_chip
 rebuilt on them were not run.

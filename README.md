@@ -132,9 +132,11 @@ Open:
   interface for revision 1.1, the RTL, model and bench changes as patches in eco/ (`make
   eco-src`, `make eco-bench`), and the ECO stage (`make eco-core`, runs/core_eco_mask.rst: 667
   cells added, none of release 1.0's moved or removed but fill, setup +0.389 and hold +0.088 ns;
-  frozen, electrical, slack and clocks of signoff/crx_core_eco.toml passed). Open: the whole
-  sign-off of the ECO at both levels, with the extra rule decks on crx_core, equivalence against
-  the resynthesized patched RTL, release 1.1's views, crx_chip rebuilt on them, the flat figures,
+  frozen, electrical, slack and clocks of signoff/crx_core_eco.toml passed; the ECO'd netlist
+  proved equal to release 1.1's RTL by `make eco-core-equivalence`). Release 1.1's sources pass
+  the sign-off command's lock, design, bench, coverage and mutants at both levels
+  (runs/eco_sources_1_1.rst). Open: the whole sign-off of the ECO at both levels, with the extra
+  rule decks on crx_core, release 1.1's views, crx_chip rebuilt on them, the flat figures,
   `make eco-signoff` and release 1.1's record. Release 1.0 stays the buildable and signed-off
   release, and `make signoff` still builds it.
 
