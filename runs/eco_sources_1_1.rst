@@ -36,7 +36,7 @@ runs on the copy, in 25 s.
        inverted in the write of BIN_MASK_2 (crx_regs.sv:112), and the run test_mode caught it
 
 The survivors are release 1.0's, renumbered where the patch moved a line: chip 5 is release
-1.0's chip 4 (the Nyquist alias of a head bin in bin 0, still open), and 92, 94, 3 and 18 are
+1.0's chip 4 (one copy of the head bin's alias step), and it, 92, 94, 3 and 18 are
 argued in runs/mutant_survivors.rst. The draws hit the new logic only once, so the mask's own
 registers and gates are covered by the bench's checks (spi and channelizer) rather than by
 mutants. The equivalence of the ECO'd layout with the resynthesized patched RTL, and the rest of

@@ -467,7 +467,7 @@ the unchanged RTL in mut13's bench check, against the command's 40 s.
      - 4
      - crx_pkg.sv:55
      - merge, nyquist
-     - open: the case does not reach the drawn change (below)
+     - argued to change no output (below); the case checks the alias link of bin 0
    * - crx_chip
      - control
      - 92
@@ -482,10 +482,13 @@ Each verdict repeats with the command in mutants/runs/NUMBER.log.cmd of that lev
   root clock gates close as their enables reset, so only the reset empties that register. Capture
   is then enabled in test_mode, where the start state does not hold the datapath in reset, and
   after test_mode falls the packets of the case alias must be replayed as after any reset. The
-  mutant keeps the word valid and the framer stalls, so no packet is replayed. This answers the
-  question of the start value: the bench cannot choose the start value of out_valid, which the
-  sign-off command's random start sets, but a reset in mid-record reaches the same state from
-  inputs alone.
+  mutant keeps the word valid and the framer stalls, so no packet is replayed. The start value:
+  the sign-off command runs the bench with +verilator+rand+reset+1 on a model built with
+  --x-initial unique, which starts every variable at all ones whatever the seed, so the mutant's
+  out_valid is 1 at time zero in every run. The bench cannot choose that value, and every run
+  enables capture in the functional mode first, whose start state clears it. A reset in
+  mid-record reaches the same state from the inputs alone, and the mutant fails the part with
+  +verilator+rand+reset+0, 1 and 2 alike.
 * Core control 105 and chip 0 (ring, part ring_limits, generated case limits). Chip 0 changes the
   candidate logic of entry 0 alone, so entry 0 stays a candidate after its frame takes it past 118
   frames. The drop of too-old entries and the oldest-first grant both take the lowest entry first,
@@ -522,12 +525,21 @@ Each verdict repeats with the command in mutants/runs/NUMBER.log.cmd of that lev
   framer's last read about 220 cycles after the header, so lane 0 stops for at least 15 cycles
   and runs again at least 20 cycles before slot 0 can be taken. It holds at a core_clk of
   7.352 ns only.
-* Chip 4 (merge, part nyquist, generated case nyquist). The case plays a packet at 16 MHz with lane
-  0 noisy and lane 1 24 samples later at twice the level, so that bin 0 detects first in every
-  alignment, and requires one entry and one replay. It passes on the design and on the drawn
-  mutant, so the case does not reach the change as drawn (bit 4 of ``16 * lane + 16`` on pin B of
-  the mux into head_neighbours_q). Why it does not was not worked out, and the survivor stays
-  open.
+* Chip 4 (merge, part nyquist, generated case nyquist). The mutant netlist is read without
+  merging equal cells, so the head bin's alias step is built once for each bin that the neighbour
+  test compares it with, 96 copies in all, and the draw changes one of them. In mutated.v the
+  changed bit enters the mux that is compared against the step of bin 10 and feeds bit 10 of
+  head_neighbours_q alone. The alias step of the head bin is 16, 32 or 48 in the design (64 for
+  bins 48 to 63, which never occur) and 0, 48, 32 or 80 in the mutant, none of them within one
+  step of 10, so bit 10 is the same for every head bin and no input can show the mutant. No proof
+  was run. The earlier entry described the whole function changed (a cover of bin 0 without bins
+  15, 16 and 17), not the drawn cell. The case nyquist checks that link anyway: a packet at
+  16 MHz with lane 0 noisy and lane 1 24 samples later at twice the level, so that bin 0 stops
+  detecting before any bin that neighbours it only through the alias starts, must open one entry
+  and be replayed once. Bins 0 and 15 make the same decisions for such a packet, so in the merge
+  case a lost alias link is joined again by the next frame's bin 0 detection; the generator
+  checks in all 16 alignments that no detection of bins 15, 16 or 17 comes before the last bin 0
+  detection and rejects the same packet without the lane differences.
 
 Weaknesses of these cases:
 
@@ -540,6 +552,10 @@ Weaknesses of these cases:
   checks (a lag of exactly 127 frames, a slot freed in the cycle after the limit) and never fails
   a correct design on its counters or records.
 * The short stop of stop_lengths holds at the specification's core_clk period only.
+* The test_mode part enables capture in test_mode, which the specification does not list as a
+  use: it names the modes func and shift, and a second enable in test_mode would not pass the
+  datapath through reset as section Capture enable and disable requires. The part holds on the
+  design because rst_n has just reset the whole datapath.
 * The five STATUS reads catch core 107 only if one of them falls on a cycle in which the mutant's
   count is not 0. In mut13 four of five did.
 
@@ -559,6 +575,6 @@ Weaknesses of these cases:
      - 20 of 20
    * - crx_chip
      - 28 of 30
-     - 29 of 30 (4 survives)
+     - 29 of 30 (4 survives, argued)
      - 18 of 20
      - 18 of 20 (92, 94 survive)

@@ -121,11 +121,10 @@ Open:
 - crx_core's global route ends with one track of overflow on a single Metal2 gcell edge where the
   router reports free tracks (signoff/pending); four attempts are in runs/core_channel_regions.rst.
 - Surviving mutants (runs/mutant_survivors.rst, run mut13 on e1f9275): crx_core's 3 and 18 and
-  crx_chip's control 92 and 94 are argued to change no output, and no proof settles them.
-  crx_chip's 4 (the Nyquist alias of a head bin in bin 0) is still open: the case nyquist does
-  not reach the drawn change. The cases for crx_core's control 98, 105 and 107 and crx_chip's 0
-  now catch them, so crx_core's draws stand at 28 of 30 and 20 of 20, crx_chip's at 29 of 30 and
-  18 of 20.
+  crx_chip's 4 and control 92 and 94 are argued to change no output, and no proof settles them.
+  The cases for crx_core's control 98, 105 and 107 and crx_chip's 0 now catch them, so crx_core's
+  draws stand at 28 of 30 and 20 of 20, crx_chip's at 29 of 30 and 18 of 20. The test_mode case
+  for crx_core's 98 enables capture in test_mode, which the specification does not list as a use.
 - The kit's extra rule decks are left out on crx_core; they pass on crx_chip.
 - Release 1.1, the bin mask (BIN_MASK_0 to BIN_MASK_2 and MASK_COUNT, ID 0xC0A2) made as a
   functional ECO of crx_core on release 1.0's final database. Landed: the specification and
