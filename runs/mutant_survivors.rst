@@ -539,7 +539,9 @@ Each verdict repeats with the command in mutants/runs/NUMBER.log.cmd of that lev
   and be replayed once. Bins 0 and 15 make the same decisions for such a packet, so in the merge
   case a lost alias link is joined again by the next frame's bin 0 detection; the generator
   checks in all 16 alignments that no detection of bins 15, 16 or 17 comes before the last bin 0
-  detection and rejects the same packet without the lane differences.
+  detection and rejects the same packet without the lane differences. Applied by hand to every copy
+  of the alias step (a copy of the RTL outside the repository), the change fails the part: the
+  packet is replayed twice and DETECT_COUNT reads 3.
 
 Weaknesses of these cases:
 
