@@ -554,6 +554,12 @@ Weaknesses of these cases:
   checks (a lag of exactly 127 frames, a slot freed in the cycle after the limit) and never fails
   a correct design on its counters or records.
 * The short stop of stop_lengths holds at the specification's core_clk period only.
+* The long pauses of adc_pause (400 ns) do not stop lane 0 at every phase of the ADC clocks
+  against the capture start. In a draft of release 1.1's bench, one more SPI write before
+  capture moved the start by 2.65 us, and adc_pause then failed on release 1.0's RTL as well
+  ("slot 3 (bin 9) still replays 8 us after ADC clock pause 0"), because lane 0's lane_alive
+  never fell in that pause. The bench patch keeps release 1.0's timing in the runs without a mask,
+  so the part passes, but the weakness stands.
 * The test_mode part enables capture in test_mode, which the specification does not list as a
   use: it names the modes func and shift, and a second enable in test_mode would not pass the
   datapath through reset as section Capture enable and disable requires. The part holds on the
