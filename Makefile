@@ -7,6 +7,12 @@ include $(ROOT)/model/murphi/model.mk
 include $(ROOT)/flow/views.mk
 include $(ROOT)/eco/eco.mk
 include $(ROOT)/eco/core_eco.mk
+# the ECO's chip targets call the chip's own on release 1.1's folder, where
+# the chip's rules name the same files
+ifndef ECO_CHIP_CALL
+include $(ROOT)/eco/chip_eco.mk
+include $(ROOT)/eco/checks.mk
+endif
 
 .PHONY: ci test units model-checks bench docs signoff-rtl signoff-rtl-core early \
   place signoff signoff-core signoff-chip scan-sim-chip flat-utilization exit-figures release release-core release-chip
@@ -81,4 +87,4 @@ scan-sim-chip:
 flat-utilization: $(CORE_RESULTS)/6_final.gds
 	python3 $(ROOT)/flow/check_floorplan.py $(CORE_RESULTS)/6_final.def --config $(ROOT)/flow/crx_core/config.mk \
 	  $(addprefix --lef ,$(CORE_LEFS) $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef \
-	  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef) --chip-def $(ROOT)/build/chip_flow/crx_chip_final.def
+	  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef) --chip-def $(CHIP_BUILD)/crx_chip_final.def

@@ -19,6 +19,11 @@ ECO_CORE_SIGNAL_LOADS ?= 8
 # repair rounds, the first on estimated wires
 ECO_CORE_ROUNDS ?= 4
 
+# Setup repair of the new and changed paths aims at 0.3 ns, so that they end
+# no worse than release 1.0's own worst path (0.305 ns in the stage's timing);
+# hold keeps the margin of release 1.0's routing stage.
+ECO_CORE_SETUP_MARGIN ?= 0.3
+
 .PHONY: eco-core
 
 # release 1.1 on the routed crx_core of release 1.0: the bin mask as a
@@ -43,7 +48,7 @@ $(ECO_CORE_BUILD)/crx_core.odb: $(CORE_RESULTS)/6_final.gds $(ECO_CORE_MASK)/mas
 	$(CORE_TIMING) DATABASE=$(CORE_RESULTS)/6_final.odb SDC=$(CORE_RESULTS)/6_final.sdc THREADS=$(ECO_CORE_THREADS) \
 	  ECO_CELLS=$(ECO_CORE_MASK)/mask_cells.tcl SPEF=$(ECO_CORE_BUILD)/crx_core.spef SCALE_SPEF=$(CORE_FLOW)/scale_spef.py \
 	  ECO_LEAF_LOADS=$(ECO_CORE_LEAF_LOADS) ECO_LEAF_REACH=$(ECO_CORE_LEAF_REACH) ECO_NEW_LEAF_LOADS=$(ECO_CORE_NEW_LEAF_LOADS) ECO_WEAK_LEAF_LOADS=$(ECO_CORE_WEAK_LEAF_LOADS) ECO_SIGNAL_LOADS=$(ECO_CORE_SIGNAL_LOADS) ECO_ROUNDS=$(ECO_CORE_ROUNDS) \
-	  ECO_HOLD_MARGIN=$(CORE_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(CORE_ECO_SETUP_MARGIN) \
+	  ECO_HOLD_MARGIN=$(CORE_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_CORE_SETUP_MARGIN) \
 	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
 	  DRC_REPORT=$(ECO_CORE_BUILD)/drc.rpt ECO_REPORT=$(ECO_CORE_BUILD)/eco_report.txt \
 	  DATABASE_OUT=$@.new DEF_OUT=$(ECO_CORE_BUILD)/crx_core.def NETLIST_OUT=$(ECO_CORE_BUILD)/crx_core.v \
@@ -97,3 +102,11 @@ $(CORE_ROOT)/doc/img/crx_core_eco_cells.png: $(ECO_CORE_BUILD)/crx_core.odb $(CO
 eco-core-equivalence: $(ECO_CORE_BUILD)/crx_core.odb eco-core-synth
 	LIBS="$(CORE_SLOW_LIBS)" THREADS=$(ECO_CORE_THREADS) $(EQUIVALENCE) $(ECO_CORE_BUILD)/eq_routed $(ECO_CORE_BUILD)/crx_core.odb \
 	  $(ECO_CORE_SYNTH)/stages crx_core $(addprefix $(ECO_CORE_SYNTH)/rtl/,$(notdir $(CORE_RTL)))
+
+# release 1.1's abstract and one timing view per corner of the ECO'd crx_core,
+# each corner in a session of its own, as core-views writes release 1.0's
+ECO_CORE_VIEWS = $(ECO_CORE_BUILD)/views
+.PHONY: eco-core-views
+eco-core-views: $(ECO_CORE_VIEWS)/crx_core.lef
+$(ECO_CORE_VIEWS)/crx_core.lef: $(ECO_CORE_BUILD)/crx_core.gds $(CORE_SDC) $(CORE_FLOW)/views.tcl
+	$(call core_views_write,$(ECO_CORE_BUILD)/crx_core.odb,$(ECO_CORE_VIEWS))

@@ -3,19 +3,26 @@ design = "build/eco/src/designs/crx_chip.json"
 # the pad ring's die is 2.5 mm on a side
 patience = 2
 
+# release 1.1's crx_chip is release 1.0's routed chip on the ECO'd crx_core: its netlist and DEF
+# are release 1.0's, its GDS is merged again with the ECO'd block's and filled
 [files]
 synth = "build/chip_flow/synth/crx_chip.v"
-def = "build/chip_flow/crx_chip_final.def"
-gds = "build/chip_flow/crx_chip_filled.gds"
+def = "build/eco/chip/crx_chip_final.def"
+gds = "build/eco/chip/crx_chip_filled.gds"
 
 [decks]
 extra_rules = false
 
+# the chip's layout does not change: no cell, net, wire or fill of release 1.0's routed chip
+[frozen]
+start = "build/chip_flow/crx_chip_final.def"
+keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+
 [[macro]]
 name = "crx_core"
-lef = "build/chip_flow/core_views/crx_core.lef"
-gds = "build/core/flow/results/ihp-sg13g2/crx_core/base/6_final.gds"
-lib = { slow = "build/chip_flow/core_views/crx_core_slow.lib", typical = "build/chip_flow/core_views/crx_core_typ.lib", fast = "build/chip_flow/core_views/crx_core_fast.lib" }
+lef = "build/eco/chip/core_views/crx_core.lef"
+gds = "build/eco/core/crx_core.gds"
+lib = { slow = "build/eco/chip/core_views/crx_core_slow.lib", typical = "build/eco/chip/core_views/crx_core_typ.lib", fast = "build/eco/chip/core_views/crx_core_fast.lib" }
 
 [[allow]]
 what = "latch"
@@ -113,13 +120,13 @@ gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$FLOW_HOME/pla
 
 # the hand-off text views, committed by make views-commit
 [[rebuilt]]
-committed = "views/crx_chip/*.lef"
-built = "build/views/crx_chip/*.lef"
+committed = "views/eco/crx_chip/*.lef"
+built = "build/eco/views/crx_chip/*.lef"
 
 [[rebuilt]]
-committed = "views/crx_chip/*.lib"
-built = "build/views/crx_chip/*.lib"
+committed = "views/eco/crx_chip/*.lib"
+built = "build/eco/views/crx_chip/*.lib"
 
 [[rebuilt]]
-committed = "views/crx_chip/*.sdc"
-built = "build/views/crx_chip/*.sdc"
+committed = "views/eco/crx_chip/*.sdc"
+built = "build/eco/views/crx_chip/*.sdc"

@@ -1,5 +1,7 @@
 include = "signoff/crx_core.limits.toml"
 design = "build/eco/src/designs/crx_core.json"
+# the extra rule decks take over an hour on the block's 3.3 mm2
+patience = 2
 
 [files]
 synth = "build/eco/core/synth/crx_core.v"

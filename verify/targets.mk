@@ -91,14 +91,18 @@ flat-timing-test: $(LEVEL_EXTRACTED)
 # the typical corner
 POWER_BUILD = $(TARGETS_BUILD)/power
 POWER_LIMITS ?=
-POWER_RTL = $(addprefix $(TARGETS_ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(TARGETS_ROOT)/design.json"))["files"]))'))
-POWER_BENCH = $(addprefix $(TARGETS_ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(TARGETS_ROOT)/design.json"))["bench"]["files"]))'))
+# the design description whose RTL and bench give the window
+POWER_DESIGN ?= $(TARGETS_ROOT)/design.json
+POWER_RTL = $(addprefix $(TARGETS_ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(POWER_DESIGN)"))["files"]))'))
+POWER_BENCH = $(addprefix $(TARGETS_ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(POWER_DESIGN)"))["bench"]["files"]))'))
 POWER_MODELS = $(TARGETS_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(TARGETS_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(TARGETS_KIT)/sg13g2_io/verilog/sg13g2_io.v \
   $(TARGETS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(TARGETS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   $(foreach macro,$(TARGETS_MACROS),$(TARGETS_KIT)/sg13g2_sram/verilog/$(macro).v)
 POWER_SCOPE = crx_power_tb/bench/dut
+# the package that the netlists' bench reads beside them
+POWER_PKG ?= $(TARGETS_ROOT)/rtl/crx_pkg.sv
 # run, bench test, first and last FIGURE of its window
 POWER_RUNS = idle:idle:idle_start_ns:idle_end_ns full:workload:activity_start_ns:activity_end_ns
 # The layouts are copied first, because a level's flow can rewrite them
@@ -120,7 +124,7 @@ $(POWER_BUILD)/rtl.f $(POWER_BUILD)/netlist.f &: $(LEVEL_EXTRACTED) FORCE_POWER
 	@cp -p $(LEVEL_CHIP_SPEF) $(POWER_INPUTS)/crx_chip.spef
 	@ls -l --time-style=+%Y-%m-%d.%H:%M $(POWER_INPUTS) | awk 'NF > 5 {print "INPUT", $$6, $$7}'
 	@printf '%s\n' "-D FUNCTIONAL" $(addprefix "-v ",$(POWER_MODELS)) $(POWER_RTL) $(POWER_BENCH) > $(POWER_BUILD)/rtl.f
-	@printf '%s\n' "-D FUNCTIONAL" $(addprefix "-v ",$(POWER_MODELS)) $(TARGETS_ROOT)/rtl/crx_pkg.sv \
+	@printf '%s\n' "-D FUNCTIONAL" $(addprefix "-v ",$(POWER_MODELS)) $(POWER_PKG) \
 	  $(POWER_INPUTS)/crx_core.v $(POWER_INPUTS)/crx_chip.v $(POWER_BENCH) $(TARGETS_DIR)/power_tb.sv > $(POWER_BUILD)/netlist.f
 
 $(POWER_BUILD)/activity.done: $(POWER_BUILD)/rtl.f $(POWER_BUILD)/netlist.f

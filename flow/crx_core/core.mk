@@ -224,10 +224,10 @@ $(CORE_RESULTS)/6_final.gds: $(CORE_RESULTS)/5_route.odb
 # the routed database's abstract and one timing view per corner, each corner
 # in a session of its own; the constraints lose their driving cells first
 CORE_VIEWS = $(CORE_BUILD)/views
-core-views: $(CORE_VIEWS)/crx_core.lef
-$(CORE_VIEWS)/crx_core.lef: $(CORE_RESULTS)/6_final.gds $(CORE_SDC) $(CORE_FLOW)/views.tcl
-	@mkdir -p $(CORE_VIEWS)
-	grep -v set_driving_cell $(CORE_SDC) > $(CORE_VIEWS)/crx_core_views.sdc
+# $(1): the routed database, $(2): the folder of the views
+define core_views_write
+	@mkdir -p $(2)
+	grep -v set_driving_cell $(CORE_SDC) > $(2)/crx_core_views.sdc
 	for corner in slow typ fast; do \
 	  case $$corner in \
 	    slow) cells=slow_1p08V_125C; srams=slow_1p08V_125C ;; \
@@ -236,14 +236,18 @@ $(CORE_VIEWS)/crx_core.lef: $(CORE_RESULTS)/6_final.gds $(CORE_SDC) $(CORE_FLOW)
 	  esac; \
 	  libs="$(CORE_PLATFORM)/lib/sg13g2_stdcell_$$cells.lib"; \
 	  for macro in $(CORE_MACROS); do libs="$$libs $(CORE_SRAM)/lib/$${macro}_$$srams.lib"; done; \
-	  lef=; if [ $$corner = slow ]; then lef="VIEW_LEF=$(CORE_VIEWS)/crx_core.lef.new"; fi; \
-	  env VIEW_LIBS="$$libs" DATABASE=$(CORE_RESULTS)/6_final.odb VIEW_SDC=$(CORE_VIEWS)/crx_core_views.sdc \
-	    PLATFORM_DIR=$(CORE_PLATFORM) VIEW_CORNER=$$corner VIEW_LIB=$(CORE_VIEWS)/crx_core_$$corner.lib VIEW_SPEF=$(CORE_VIEWS)/$$corner.spef $$lef \
-	    $(LAYOUT) $(CORE_FLOW)/views.tcl > $(CORE_VIEWS)/$$corner.log 2>&1 \
-	    || { tail -20 $(CORE_VIEWS)/$$corner.log; exit 1; }; \
+	  lef=; if [ $$corner = slow ]; then lef="VIEW_LEF=$(2)/crx_core.lef.new"; fi; \
+	  env VIEW_LIBS="$$libs" DATABASE=$(1) VIEW_SDC=$(2)/crx_core_views.sdc \
+	    PLATFORM_DIR=$(CORE_PLATFORM) VIEW_CORNER=$$corner VIEW_LIB=$(2)/crx_core_$$corner.lib VIEW_SPEF=$(2)/$$corner.spef $$lef \
+	    $(LAYOUT) $(CORE_FLOW)/views.tcl > $(2)/$$corner.log 2>&1 \
+	    || { tail -20 $(2)/$$corner.log; exit 1; }; \
 	done
-	rm -f $(CORE_VIEWS)/*.spef
-	mv $(CORE_VIEWS)/crx_core.lef.new $@
+	rm -f $(2)/*.spef
+	mv $(2)/crx_core.lef.new $(2)/crx_core.lef
+endef
+core-views: $(CORE_VIEWS)/crx_core.lef
+$(CORE_VIEWS)/crx_core.lef: $(CORE_RESULTS)/6_final.gds $(CORE_SDC) $(CORE_FLOW)/views.tcl
+	$(call core_views_write,$(CORE_RESULTS)/6_final.odb,$(CORE_VIEWS))
 
 # picture of the routed block, wiring on Metal2 to Metal5
 core-routed-image: $(CORE_ROOT)/doc/img/crx_core_routed.png

@@ -163,6 +163,7 @@ proc trace_chains {} {
     }
     lappend lengths $length
   }
+  set ::chain_of $seen
   foreach inst [$::block getInsts] {
     if {[$inst findITerm SCD] ne "NULL" && ![dict exists $seen [$inst getName]]} {
       utl::error FLW 986 "[$inst getName] is in no scan chain"
@@ -601,7 +602,11 @@ foreach name $new_cells {
   touch $net
 }
 
-# new flops in a greedy tour, set into the link of one chain that costs least
+# The new flops in a greedy tour from the west. Each new flop goes to the
+# chain that is shortest at the time, so that the chains end within one flop
+# of each other, and the tour is cut into one run for each chain. The runs are
+# given to the chains in the order, and each run set into the link of its
+# chain, that cost least wire.
 proc distance {a b} {
   lassign [center [$::block findInst $a]] ax ay
   lassign [center [$::block findInst $b]] bx by
@@ -621,39 +626,95 @@ while {[llength $rest]} {
   set current $next
 }
 
-set best_cost Inf
+set lengths $chains_before
+set shares [lrepeat [llength $lengths] 0]
+foreach name $tour {
+  set shortest 0
+  for {set chain 1} {$chain < [llength $lengths]} {incr chain} {
+    if {[lindex $lengths $chain] < [lindex $lengths $shortest]} { set shortest $chain }
+  }
+  lset lengths $shortest [expr {[lindex $lengths $shortest] + 1}]
+  lset shares $shortest [expr {[lindex $shares $shortest] + 1}]
+}
+
+# the links of each chain: a start flop's scan input driven straight by the
+# output of another start flop
+set links {}
 foreach inst [$block getInsts] {
   if {![dict exists $start [$inst getName]]} continue
   set scan_data [$inst findITerm SCD]
   if {$scan_data eq "NULL"} continue
-  set link [$scan_data getNet]
-  set drive [driver $link]
+  set drive [driver [$scan_data getNet]]
   if {$drive eq "NULL" || [[$drive getMTerm] getName] ne "Q"} continue
-  set previous [[$drive getInst] getName]
-  foreach order [list $tour [lreverse $tour]] {
-    set cost [expr {[distance $previous [lindex $order 0]] + [distance [lindex $order end] [$inst getName]]}]
-    if {$cost < $best_cost} {
-      set best_cost $cost
-      set best [list $previous [$inst getName] $order]
+  dict lappend links [dict get $::chain_of [$inst getName]] [list [[$drive getInst] getName] [$inst getName]]
+}
+
+# the cheapest link of a chain for a run, either way round
+proc best_link {chain run} {
+  set best [list Inf]
+  foreach link [dict get $::links $chain] {
+    lassign $link previous following
+    foreach order [list $run [lreverse $run]] {
+      set cost [expr {[distance $previous [lindex $order 0]] + [distance [lindex $order end] $following]}]
+      if {$cost < [lindex $best 0]} { set best [list $cost $previous $following $order] }
     }
   }
+  return $best
 }
-lassign $best previous following order
-set net [[[$block findInst $previous] findITerm Q] getNet]
-foreach name $order {
-  set inst [$block findInst $name]
-  [$inst findITerm SCD] connect $net
+proc permutations {items} {
+  if {[llength $items] <= 1} { return [list $items] }
+  set result {}
+  foreach item $items {
+    foreach tail [permutations [lsearch -all -inline -exact -not $items $item]] {
+      lappend result [linsert $tail 0 $item]
+    }
+  }
+  return $result
+}
+set chains_taking {}
+for {set chain 0} {$chain < [llength $shares]} {incr chain} {
+  if {[lindex $shares $chain] > 0} { lappend chains_taking $chain }
+}
+set best_cost Inf
+foreach sequence [permutations $chains_taking] {
+  set cost 0
+  set plan {}
+  set first 0
+  foreach chain $sequence {
+    set last [expr {$first + [lindex $shares $chain] - 1}]
+    set link [best_link $chain [lrange $tour $first $last]]
+    set cost [expr {$cost + [lindex $link 0]}]
+    lappend plan [lrange $link 1 end]
+    set first [expr {$last + 1}]
+  }
+  if {$cost < $best_cost} {
+    set best_cost $cost
+    set best_plan $plan
+  }
+}
+
+foreach step $best_plan {
+  lassign $step previous following order
+  set net [[[$block findInst $previous] findITerm Q] getNet]
+  foreach name $order {
+    set inst [$block findInst $name]
+    [$inst findITerm SCD] connect $net
+    touch $net
+    set net [[$inst findITerm Q] getNet]
+  }
+  set scan_data [[$block findInst $following] findITerm SCD]
+  touch [$scan_data getNet]
+  $scan_data disconnect
+  $scan_data connect $net
   touch $net
-  set net [[$inst findITerm Q] getNet]
+  note 966 "scan: [llength $order] flops between $previous and $following in chain [dict get $::chain_of $following]"
 }
-set scan_data [[$block findInst $following] findITerm SCD]
-touch [$scan_data getNet]
-$scan_data disconnect
-$scan_data connect $net
-touch $net
 
 set chains_after [trace_chains]
-note 987 "scan: [llength $order] flops between $previous and $following, chains $chains_before -> $chains_after"
+note 987 "scan: [llength $tour] flops, chains $chains_before -> $chains_after"
+if {[::tcl::mathfunc::max {*}$chains_after] - [::tcl::mathfunc::min {*}$chains_after] > 1} {
+  utl::error FLW 967 "scan chains differ by more than one flop: $chains_after"
+}
 
 # Repair keeps to the new and changed nets: every start cell, every other net
 # and the clock nets are left as they are.
