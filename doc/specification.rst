@@ -2023,15 +2023,20 @@ synthesized alone, its registers named as a synthesis of the patched RTL names
 them, and joined to the nets of the registers that it extends: the write and
 read paths of the register file and the input registers of the arbiter.
 
-The stage adds 667 cells and moves, resizes or removes none of release 1.0's
-cells, apart from 2,946 fill cells on whose sites new cells stand (run
-core_eco_mask). The 67 new registers are scan flops inserted into chain 0, and
-they take clock leaves of their own clock with room for them or seven new leaf
-buffers. Most of the new cells stand beside the register file in the west of
-band C, and the mask selects of the two pipes' bins lie between it and the
-arbiter's input registers in band B (doc/img/crx_core_eco_cells.png). Ports,
-pins, pin order and outline are those of release 1.0, so crx_chip takes the
-ECO'd crx_core without a change of its own layout.
+The stage adds 706 cells and moves, resizes or removes none of release 1.0's
+cells, apart from 3,032 fill cells on whose sites new cells stand (run
+eco_build_1_1). The 67 new registers are scan flops,
+shared among the four chains so that these stay within one flop of each other
+(1659, 1658, 1658 and 1658 flops), and they take clock leaves of their own
+clock with room for them or seven new leaf buffers. Most of the new cells
+stand beside the register file in the west of band C, and the mask selects of
+the two pipes' bins lie between it and the arbiter's input registers in band
+B (doc/img/crx_core_eco_cells.png). The new and changed paths are repaired to
+0.3 ns of setup slack, so that the block's worst path stays release 1.0's own.
+Ports, pins, pin order and outline are those of release 1.0, and so is the
+block's abstract, so crx_chip takes the ECO'd crx_core without a change of its
+own layout: release 1.1's crx_chip is release 1.0's routed chip, its GDS
+merged again with the ECO'd block's and filled (``make eco-chip``).
 
 Revision history
 ================

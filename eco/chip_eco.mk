@@ -19,7 +19,8 @@ ECO_CHIP_MAKE = $(MAKE) --no-print-directory -f $(ECO_ROOT)/Makefile ECO_CHIP_CA
 ECO_LAYOUTS = $(ECO_BUILD)/layouts
 ECO_CORE_LAYOUT = $(ECO_LAYOUTS)/core_results/ihp-sg13g2/crx_core/base
 ECO_VIEWS = $(ECO_BUILD)/views
-ECO_VIEWS_MAKE = $(MAKE) --no-print-directory -f $(ECO_ROOT)/Makefile VIEWS_SNAPSHOT=$(ECO_LAYOUTS) VIEWS_OUT=$(ECO_VIEWS)
+ECO_VIEWS_MAKE = $(MAKE) --no-print-directory -f $(ECO_ROOT)/Makefile VIEWS_SNAPSHOT=$(ECO_LAYOUTS) VIEWS_OUT=$(ECO_VIEWS) \
+  VIEWS_BY="make eco-views"
 
 .PHONY: eco eco-chip eco-layouts eco-views eco-views-check eco-views-commit eco-views-manifest
 

@@ -20,6 +20,9 @@ VIEWS_CHIP_DEF = $(CHIP_BUILD)/crx_chip_final.def
 VIEWS_CHIP_GDS = $(CHIP_BUILD)/crx_chip_filled.gds
 endif
 
+# the make target named in the views' first lines
+VIEWS_BY ?= make views
+
 # VIEWS_CONSTRAINTS=DIR reads the constraints from a copy, such as a commit's
 VIEWS_CONSTRAINTS ?= $(VIEWS_ROOT)/constraints
 
@@ -95,10 +98,10 @@ $(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_spef,$(corner))))
 # crx_core's abstract and timing views are the ones the chip was built on
 $(VIEWS_CORE)/crx_core.lef: $(VIEWS_CORE_VIEWS)/crx_core.lef $(VIEWS_FLOW)/stamp.py
 	@mkdir -p $(@D)
-	$(VIEWS_STAMP) $< $@ "crx_core abstract, written by flow/crx_core/views.tcl from the routed block (make views)"
+	$(VIEWS_STAMP) $< $@ "crx_core abstract, written by flow/crx_core/views.tcl from the routed block ($(VIEWS_BY))"
 $(VIEWS_CORE)/crx_core_%.lib: $(VIEWS_CORE_VIEWS)/crx_core.lef $(VIEWS_FLOW)/stamp.py
 	@mkdir -p $(@D)
-	$(VIEWS_STAMP) $(VIEWS_CORE_VIEWS)/crx_core_$*.lib $@ "crx_core at the $* corner, written by flow/crx_core/views.tcl from the routed block in a session of its own (make views)"
+	$(VIEWS_STAMP) $(VIEWS_CORE_VIEWS)/crx_core_$*.lib $@ "crx_core at the $* corner, written by flow/crx_core/views.tcl from the routed block in a session of its own ($(VIEWS_BY))"
 
 # crx_chip's timing view at each corner in a session of its own, on that
 # corner's parasitics; the abstract comes with the slow one
@@ -109,9 +112,9 @@ $(VIEWS_WORK)/crx_chip/crx_chip_%.lib: $(VIEWS_CHIP)/crx_chip_%.spef $(VIEWS_CHI
 	  $(LAYOUT) $(VIEWS_FLOW)/liberty.tcl > liberty_$*.log 2>&1 || { tail -20 liberty_$*.log; exit 1; }
 .PRECIOUS: $(VIEWS_WORK)/crx_chip/crx_chip_%.lib
 $(VIEWS_CHIP)/crx_chip_%.lib: $(VIEWS_WORK)/crx_chip/crx_chip_%.lib $(VIEWS_FLOW)/stamp.py
-	$(VIEWS_STAMP) $< $@ "crx_chip at the $* corner, written by flow/views/liberty.tcl from the routed chip in a session of its own (make views)"
+	$(VIEWS_STAMP) $< $@ "crx_chip at the $* corner, written by flow/views/liberty.tcl from the routed chip in a session of its own ($(VIEWS_BY))"
 $(VIEWS_CHIP)/crx_chip.lef: $(VIEWS_WORK)/crx_chip/crx_chip_slow.lib $(VIEWS_FLOW)/stamp.py
-	$(VIEWS_STAMP) $(VIEWS_WORK)/crx_chip/crx_chip.lef $@ "crx_chip abstract, written by flow/views/liberty.tcl from the routed chip (make views)"
+	$(VIEWS_STAMP) $(VIEWS_WORK)/crx_chip/crx_chip.lef $@ "crx_chip abstract, written by flow/views/liberty.tcl from the routed chip ($(VIEWS_BY))"
 
 # Constraints of each mode as sign-off reads them on the routed layout, with
 # every corner loaded and the port budgets counted from the built tree
@@ -121,7 +124,7 @@ $(VIEWS_WORK)/$(1)/$(1)_$(2).sdc: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)
 	  VIEW_SPEF_$(corner)=$(VIEWS_OUT)/$(1)/$(1)_$(corner).spef) DATABASE=$(5)/6_final.odb VIEW_SDC=$(3) VIEW_OUT=$$@ \
 	  $(LAYOUT) $(VIEWS_FLOW)/sdc.tcl > sdc_$(2).log 2>&1 || { tail -20 sdc_$(2).log; exit 1; }
 $(VIEWS_OUT)/$(1)/$(1)_$(2).sdc: $(VIEWS_WORK)/$(1)/$(1)_$(2).sdc $(VIEWS_FLOW)/stamp.py
-	$(VIEWS_STAMP) $$< $$@ "$(1) in $(2) mode, constraints/$(notdir $(3)) as read on the routed layout and written by flow/views/sdc.tcl (make views)"
+	$(VIEWS_STAMP) $$< $$@ "$(1) in $(2) mode, constraints/$(notdir $(3)) as read on the routed layout and written by flow/views/sdc.tcl ($(VIEWS_BY))"
 endef
 $(eval $(call views_sdc,crx_core,func,$(VIEWS_CONSTRAINTS)/crx_core.sdc,CORE,$(VIEWS_CORE_RESULTS)))
 $(eval $(call views_sdc,crx_core,shift,$(VIEWS_CONSTRAINTS)/crx_core_shift.sdc,CORE,$(VIEWS_CORE_RESULTS)))
