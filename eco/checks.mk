@@ -10,7 +10,7 @@ ECO_TARGETS_VARS = TARGETS_BUILD=$(ECO_CHECKS)/targets TARGETS_CORE_RESULTS=$(EC
 ECO_VERIFY_VARS = VERIFY_BUILD=$(ECO_CHECKS)/verify CHIP_BUILD=$(ECO_CHIP_BUILD) ECO_CHIP_CALL=1
 
 ECO_SIGNOFF_STEPS = eco-core-equivalence eco-core-clocks eco-signoff-core eco-signoff-chip eco-flat-timing eco-power \
-  eco-chip-clocks eco-chip-spi-timing eco-chip-signal-layers eco-scan-sim eco-scan-sim-chip eco-xcheck-netlist \
+  eco-chip-clocks eco-chip-spi-timing eco-chip-signal-layers eco-scan-sim eco-scan-sim-chip eco-xcheck eco-xcheck-netlist \
   eco-flat-utilization eco-views-check eco-pad-order-check eco-core-crossings
 
 .PHONY: eco-signoff $(ECO_SIGNOFF_STEPS) eco-release eco-release-core eco-release-chip
@@ -50,8 +50,11 @@ eco-scan-sim:
 eco-scan-sim-chip:
 	$(ECO_CALL) scan-sim $(ECO_VERIFY_VARS) SCAN_LEVEL=crx_chip SCAN_DEF=$(ECO_CHIP_BUILD)/crx_chip_final.def \
 	  SCAN_BLOCK_DEF=$(ECO_CORE_LAYOUT)/6_final.def
+eco-xcheck:
+	$(ECO_CALL) xcheck $(ECO_VERIFY_VARS) XCHECK_BENCH=$(ECO_SRC)/verify/xcheck_tb.sv XCHECK_BUILD=$(ECO_CHECKS)/verify/xcheck \
+	  XCHECK_DESIGN="$(ECO_SRC)/rtl/crx_pkg.sv $(filter-out %/crx_pkg.sv %/crx_chip.sv,$(wildcard $(ECO_SRC)/rtl/*.sv)) $(ECO_SRC)/rtl/crx_chip.sv"
 eco-xcheck-netlist:
-	$(ECO_CALL) xcheck-netlist $(ECO_VERIFY_VARS)
+	$(ECO_CALL) xcheck-netlist $(ECO_VERIFY_VARS) XCHECK_BENCH=$(ECO_SRC)/verify/xcheck_tb.sv
 
 eco-flat-utilization:
 	$(ECO_CALL) flat-utilization CORE_RESULTS=$(ECO_CORE_LAYOUT) ECO_CHIP_CALL=1 -o $(ECO_CORE_LAYOUT)/6_final.gds \

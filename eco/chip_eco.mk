@@ -41,7 +41,8 @@ $(ECO_CHIP_BUILD)/crx_chip_final.def: $(CHIP_BUILD)/crx_chip_final.def $(ECO_COR
 	cp $< $@.new
 	mv $@.new $@
 
-$(ECO_CHIP_BUILD)/crx_chip_filled.gds: $(ECO_CHIP_BUILD)/crx_chip_final.def $(ECO_CORE_BUILD)/crx_core.gds
+# the chip's merge takes release 1.0's seal ring (flow/crx_chip/finish.mk)
+$(ECO_CHIP_BUILD)/crx_chip_filled.gds: $(ECO_CHIP_BUILD)/crx_chip_final.def $(ECO_CORE_BUILD)/crx_core.gds $(CHIP_BUILD)/sealring.gds
 	@mkdir -p $(ECO_CHIP_WORK)/logs/ihp-sg13g2/crx_chip/base
 	$(ECO_CHIP_MAKE) chip-fill
 

@@ -2,16 +2,19 @@ ECO_HOME := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 ECO_ROOT := $(abspath $(ECO_HOME)/..)
 ECO_BUILD := $(ECO_ROOT)/build/eco
 ECO_SRC := $(ECO_BUILD)/src
-ECO_PATCHES := rtl model tb
+ECO_PATCHES := rtl model tb verify
 
 .PHONY: eco-src eco-bench eco-signoff-rtl eco-signoff-rtl-core
 
-# release 1.1's sources: release 1.0's rtl/, tb/, model/ and tests/ with the patches applied;
+# release 1.1's sources: release 1.0's rtl/, tb/, model/, tests/ and the four-state reset bench
+# (verify/xcheck_tb.sv) with the patches applied;
 # rsync by checksum leaves the dates of unchanged files alone
 eco-src:
 	rm -rf $(ECO_BUILD)/patching
 	mkdir -p $(ECO_BUILD)/patching $(ECO_SRC)
 	cd $(ECO_ROOT) && cp -r rtl tb model tests $(ECO_BUILD)/patching/
+	mkdir -p $(ECO_BUILD)/patching/verify
+	cp $(ECO_ROOT)/verify/xcheck_tb.sv $(ECO_BUILD)/patching/verify/
 	for name in $(ECO_PATCHES); do \
 	  patch -p1 -s -N --no-backup-if-mismatch -d $(ECO_BUILD)/patching < $(ECO_HOME)/$$name.patch || exit 1; \
 	done

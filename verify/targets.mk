@@ -95,6 +95,7 @@ POWER_LIMITS ?=
 POWER_DESIGN ?= $(TARGETS_ROOT)/design.json
 POWER_RTL = $(addprefix $(TARGETS_ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(POWER_DESIGN)"))["files"]))'))
 POWER_BENCH = $(addprefix $(TARGETS_ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(POWER_DESIGN)"))["bench"]["files"]))'))
+POWER_INC = $(addprefix +incdir+$(TARGETS_ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(POWER_DESIGN)"))["bench"].get("inc", [])))'))
 POWER_MODELS = $(TARGETS_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(TARGETS_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(TARGETS_KIT)/sg13g2_io/verilog/sg13g2_io.v \
   $(TARGETS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
@@ -123,8 +124,8 @@ $(POWER_BUILD)/rtl.f $(POWER_BUILD)/netlist.f &: $(LEVEL_EXTRACTED) FORCE_POWER
 	@cp -p $(LEVEL_CORE_SPEF) $(POWER_INPUTS)/crx_core.spef
 	@cp -p $(LEVEL_CHIP_SPEF) $(POWER_INPUTS)/crx_chip.spef
 	@ls -l --time-style=+%Y-%m-%d.%H:%M $(POWER_INPUTS) | awk 'NF > 5 {print "INPUT", $$6, $$7}'
-	@printf '%s\n' "-D FUNCTIONAL" $(addprefix "-v ",$(POWER_MODELS)) $(POWER_RTL) $(POWER_BENCH) > $(POWER_BUILD)/rtl.f
-	@printf '%s\n' "-D FUNCTIONAL" $(addprefix "-v ",$(POWER_MODELS)) $(POWER_PKG) \
+	@printf '%s\n' "-D FUNCTIONAL" $(POWER_INC) $(addprefix "-v ",$(POWER_MODELS)) $(POWER_RTL) $(POWER_BENCH) > $(POWER_BUILD)/rtl.f
+	@printf '%s\n' "-D FUNCTIONAL" $(POWER_INC) $(addprefix "-v ",$(POWER_MODELS)) $(POWER_PKG) \
 	  $(POWER_INPUTS)/crx_core.v $(POWER_INPUTS)/crx_chip.v $(POWER_BENCH) $(TARGETS_DIR)/power_tb.sv > $(POWER_BUILD)/netlist.f
 
 $(POWER_BUILD)/activity.done: $(POWER_BUILD)/rtl.f $(POWER_BUILD)/netlist.f

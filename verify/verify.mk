@@ -58,6 +58,7 @@ XCHECK_DESIGN ?= $(VERIFY_ROOT)/rtl/crx_pkg.sv \
   $(filter-out %/crx_pkg.sv %/crx_chip.sv $(if $(XCHECK_CORE_NETLIST),%/crx_core.sv),$(wildcard $(VERIFY_ROOT)/rtl/*.sv)) \
   $(XCHECK_CORE_NETLIST) $(VERIFY_ROOT)/rtl/crx_chip.sv
 XCHECK_SEED ?= 1
+XCHECK_BENCH ?= $(VERIFY_DIR)/xcheck_tb.sv
 
 .PHONY: scan-sim scan-sim-test xcheck xcheck-test xcheck-netlist
 
@@ -80,7 +81,7 @@ scan-sim-test:
 
 $(XCHECK_BUILD)/files.f: FORCE_XCHECK
 	@mkdir -p $(@D)
-	@printf '%s\n' "-D FUNCTIONAL" $(addprefix "-v ",$(VERIFY_MODELS)) $(XCHECK_DESIGN) $(VERIFY_DIR)/xcheck_tb.sv > $@
+	@printf '%s\n' "-D FUNCTIONAL" $(addprefix "-v ",$(VERIFY_MODELS)) $(XCHECK_DESIGN) $(XCHECK_BENCH) > $@
 
 xcheck: $(XCHECK_BUILD)/files.f
 	@for file in $(XCHECK_DESIGN); do test -f $$file || { echo "xcheck: no design file $$file"; exit 1; }; done
