@@ -11,7 +11,7 @@ ECO_VERIFY_VARS = VERIFY_BUILD=$(ECO_CHECKS)/verify CHIP_BUILD=$(ECO_CHIP_BUILD)
 
 ECO_SIGNOFF_STEPS = eco-core-equivalence eco-core-clocks eco-signoff-core eco-signoff-chip eco-flat-timing eco-power \
   eco-chip-clocks eco-chip-spi-timing eco-chip-signal-layers eco-scan-sim eco-scan-sim-chip eco-xcheck eco-xcheck-netlist \
-  eco-flat-utilization eco-views-check eco-pad-order-check eco-core-crossings
+  eco-flat-utilization eco-views-check eco-pad-order-check eco-core-crossings eco-chip-frozen
 
 .PHONY: eco-signoff $(ECO_SIGNOFF_STEPS) eco-release eco-release-core eco-release-chip
 
@@ -74,3 +74,18 @@ eco-release:
 	$(ECO_ROOT)/scripts/run_steps.sh eco-views-manifest eco-release-core eco-release-chip
 eco-release-core eco-release-chip: eco-release-%:
 	cd $(ECO_ROOT) && signoff run signoff/crx_$*_eco.toml -j 8 --release --out build/eco/release/crx_$*
+
+# The sign-off command's frozen check refuses a start that equals the final
+# layout, and release 1.1's crx_chip is release 1.0's layout unchanged
+# (signoff/pending). This stands in: the chip's DEF and its final database,
+# netlist, constraints and parasitics equal release 1.0's byte for byte, and a
+# copy of the DEF with one cell moved by one site must differ.
+eco-chip-frozen:
+	@mkdir -p $(ECO_CHECKS)/frozen
+	cmp $(CHIP_BUILD)/crx_chip_final.def $(ECO_CHIP_BUILD)/crx_chip_final.def
+	for ext in odb def v sdc spef; do cmp $(CHIP_RESULTS)/6_final.$$ext $(ECO_CHIP_RESULTS)/6_final.$$ext || exit 1; done
+	awk 'done != 1 && / PLACED \( [0-9]+ [0-9]+ \)/ { for (i = 1; i <= NF; i++) if ($$i == "(") { $$(i + 1) += 480; break }; done = 1 } { print }' \
+	  $(ECO_CHIP_BUILD)/crx_chip_final.def > $(ECO_CHECKS)/frozen/moved.def
+	@if cmp -s $(CHIP_BUILD)/crx_chip_final.def $(ECO_CHECKS)/frozen/moved.def; then \
+	  echo "eco-chip-frozen: a DEF with a moved cell compared equal"; exit 1; fi
+	@echo "ECO CHIP FROZEN PASS: release 1.1's crx_chip DEF, database, netlist, constraints and parasitics equal release 1.0's; a moved cell is found"
