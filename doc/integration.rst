@@ -426,6 +426,17 @@ and the last line counts them.
    * - ``make release``
      - after ``make signoff``: the views' sizes and checksums, then the
        release bars of both levels, each into a folder of its own
+   * - ``make eco``
+     - release 1.1 (Euporie-CRX Specification, section Functional ECO of
+       revision 1.1): release 1.0's layouts, the patched sources, the ECO
+       stage of crx_core and its views, release 1.1's crx_chip and the
+       hand-off views of both levels, into build/eco
+   * - ``make eco-signoff``
+     - after ``make eco``: the sign-off command on both ECO configurations,
+       then the project's own checks on release 1.1's layouts
+   * - ``make eco-release``
+     - after ``make eco-signoff``: release 1.1's views' sizes and checksums,
+       then the release bars of both ECO configurations
 
 .. list-table:: Folders of the repository
    :header-rows: 1
@@ -451,7 +462,10 @@ and the last line counts them.
    * - signoff/
      - sign-off configurations, the locked limits and the pending list
    * - views/
-     - the committed text views of both levels
+     - the committed text views of both levels, release 1.1's in views/eco
+   * - eco/
+     - release 1.1: the patches to the RTL, model and benches, and the make
+       targets of the ECO
    * - runs/
      - the table of runs and a record of each run that decided something
    * - doc/

@@ -2055,5 +2055,6 @@ Revision history
    * - 1.1
      - The bin mask (BIN_MASK_0 to BIN_MASK_2, MASK_COUNT) and ID 0xC0A2, made
        as a functional ECO of crx_core (`Functional ECO of revision 1.1`_).
-       Specified, patched and tested on the RTL, and the ECO stage built on
-       release 1.0's layout. Not yet signed off or released.
+       Built from a clean checkout of 3c5fdf0 and signed off at crx_core
+       (SIGNOFF PASS, run release_1_1); crx_chip is open only on tool
+       rows. Not yet released: the release bars have not run.

@@ -74,3 +74,6 @@ release_1_0,crx_chip,release,1.495,0.000,0.020,,0,95938,,2026-12-22 04:57,c7daed
 core_eco_mask,crx_core,functional ECO (release 1.1),0.389,0.000,0.088,,0,,48783,2026-12-22 22:10,cc29041,"bin mask added to release 1.0 final database: 667 cells added, none moved or removed but 2946 fill, 801 nets routed again; frozen, electrical, slack and clocks of signoff/crx_core_eco.toml passed; whole ECO sign-off not run"
 mut13,crx_chip,sources,,,,,,,,2026-12-22 22:47,e1f9275,"bench, coverage, mutants passed; crx_core 28 of 30 and 20 of 20 (3, 18 survive), crx_chip 29 of 30 and 18 of 20 (4, 92, 94 survive)"
 eco_rtl,crx_chip,sources (release 1.1),,,,,,,,2026-12-22 23:02,bde1c6b,"patched copy: lock, design, bench, coverage, mutants passed at both levels; crx_core 28 of 30 and 20 of 20, crx_chip 29 of 30 and 18 of 20"
+eco_build_1_1,crx_core,functional ECO (release 1.1),0.305,0.000,0.103,,0,,,2026-12-23 01:08,bc149b7,"ECO stage's own timing in the working folder: 706 cells added (67 scan flops shared among four chains: 1659 1658 1658 1658), none moved or removed but 3032 fill, 842 nets routed again; setup repaired to 0.3 ns"
+release_1_1,crx_core,sign-off (release 1.1),0.389,0.000,0.088,,0,812782,38201,2026-12-23 04:37,3c5fdf0,"clean clone, make eco and make eco-signoff: SIGNOFF PASS crx_core_eco, 29 passed, extra rule decks run (drc 2 h 35 min); frozen: 706 cells added, 0 removed, resized or moved, 1017 nets rerouted"
+release_1_1,crx_chip,sign-off (release 1.1),1.495,0.000,0.020,,0,95938,2916,2026-12-23 05:43,9cd63ca,"clean clone of 3c5fdf0 fast-forwarded to 9cd63ca: SIGNOFF OPEN crx_chip_eco, 29 passed, open only on the tool rows frozen (start equals the unchanged final layout) and routing top_layer; release bars not run"

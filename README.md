@@ -92,7 +92,9 @@ the capture slack is given for the I flops on the rising edge and the Q flops on
 
 ## Status
 
-Release 1.0 is commit c7daedf (runs/release_1_0.rst). From a clean checkout of it, `make signoff`
+Release 1.0 is commit c7daedf (runs/release_1_0.rst). Release 1.1, the bin mask ECO, was built
+and signed off at crx_core from a clean clone of 3c5fdf0 in run release_1_1 (runs/release_1_1.rst)
+but is not released: its release bars have not run. From a clean checkout of it, `make signoff`
 built both levels to GDS and their views, signed off crx_core (SIGNOFF PASS) and left crx_chip
 SIGNOFF OPEN, 29 checks passed and open only on the routing check's tool row; every project check
 passed. At the release bars crx_core passed (SIGNOFF PASS) and crx_chip failed only on that tool row, since a release allows nothing open. The RTL is
@@ -125,19 +127,24 @@ Open:
   The cases for crx_core's control 98, 105 and 107 and crx_chip's 0 now catch them, so crx_core's
   draws stand at 28 of 30 and 20 of 20, crx_chip's at 29 of 30 and 18 of 20. The test_mode case
   for crx_core's 98 enables capture in test_mode, which the specification does not list as a use.
-- The kit's extra rule decks are left out on crx_core; they pass on crx_chip.
+- The kit's extra rule decks are left out on release 1.0's crx_core; they passed on release 1.1's
+  ECO'd crx_core in release_1_1 (2 h 35 min of the sign-off's drc check), and on crx_chip.
 - Release 1.1, the bin mask (BIN_MASK_0 to BIN_MASK_2 and MASK_COUNT, ID 0xC0A2) made as a
-  functional ECO of crx_core on release 1.0's final database. Landed: the specification and
-  interface for revision 1.1, the RTL, model and bench changes as patches in eco/ (`make
-  eco-src`, `make eco-bench`), and the ECO stage (`make eco-core`, runs/core_eco_mask.rst: 667
-  cells added, none of release 1.0's moved or removed but fill, setup +0.389 and hold +0.088 ns;
-  frozen, electrical, slack and clocks of signoff/crx_core_eco.toml passed; the ECO'd netlist
-  proved equal to release 1.1's RTL by `make eco-core-equivalence`). Release 1.1's sources pass
-  the sign-off command's lock, design, bench, coverage and mutants at both levels
-  (runs/eco_sources_1_1.rst). Open: the whole sign-off of the ECO at both levels, with the extra
-  rule decks on crx_core, release 1.1's views, crx_chip rebuilt on them, the flat figures,
-  `make eco-signoff` and release 1.1's record. Release 1.0 stays the buildable and signed-off
-  release, and `make signoff` still builds it.
+  functional ECO of crx_core on release 1.0's final database (runs/release_1_1.rst, run
+  release_1_1 from a clean clone of 3c5fdf0, see there for the later commits it took in).
+  `make eco` builds it from a clean checkout: release 1.0's layouts, the patched sources, the ECO
+  stage (706 cells added, none of release 1.0's moved, resized or removed but fill, 67 scan flops
+  shared among the four chains, runs/core_eco_mask.rst), the ECO'd block's views, release 1.1's
+  crx_chip (release 1.0's routed chip unchanged, its GDS merged again) and the hand-off views
+  (views/eco). `make eco-signoff` signed off crx_core's ECO (SIGNOFF PASS, 29 passed, with the
+  kit's extra rule decks: setup +0.389 ns, hold +0.088 ns, IR 0.050%) and left crx_chip's ECO
+  SIGNOFF OPEN, 29 passed, open only on the tool rows routing top_layer and frozen (setup +1.495
+  ns, hold +0.020 ns); every project check passed on release 1.1's layouts (flat setup +0.441 ns
+  and hold +0.049 ns, idle power 9.0%, utilization 53.08%, all chains shifted). Open in release 1.1: the release bars of both ECO configurations
+  (`make eco-release`), not run; crx_chip_eco:frozen is a tool row (the check refuses a start
+  equal to the final layout, and the chip's layout is release 1.0's unchanged by design;
+  `make eco-chip-frozen` stands in). Release 1.0 stays the handed-over release, and `make
+  signoff` still builds it.
 
 Known limits of the design are listed in doc/integration.rst.
 
@@ -149,6 +156,8 @@ Known limits of the design are listed in doc/integration.rst.
     make release     # after make signoff in the same checkout: the views' sizes and checksums, then the release bars of each level
     make eco-bench   # release 1.1: the patches in eco/ applied to a copy in build/eco/src, and the chip bench on it
     make eco-core    # release 1.1: the functional ECO stage on release 1.0's final crx_core, into build/eco/core
+    make eco         # release 1.1 from a clean checkout: release 1.0's layouts, the ECO, release 1.1's chip and views
+    make eco-signoff # after make eco: the sign-off command on both ECO configurations and the project's checks
 
 A whole `make signoff` takes about 100 minutes on eight threads (release_1_0); `SIGNOFF_ARGS=--record` renews
 runs/signoff.csv. The other targets and the folders of the repository are listed in
