@@ -16,6 +16,10 @@ release bars of both levels in the same clone (runs/release_1_0.rst). Its
 figures equal those of make_signoff_2 (runs/make_signoff_2.rst), whose
 layouts it rebuilt from the same inputs.
 
+Release 1.1, commit a96ef84, is release 1.0 with the bin mask made as a
+functional ECO of crx_core (section `Release 1.1`_). Its figures come from
+the runs release_1_1 and release_1_1b (runs/release_1_1.rst).
+
 Pads and supplies
 =================
 
@@ -435,8 +439,10 @@ and the last line counts them.
      - after ``make eco``: the sign-off command on both ECO configurations,
        then the project's own checks on release 1.1's layouts
    * - ``make eco-release``
-     - after ``make eco-signoff``: release 1.1's views' sizes and checksums,
-       then the release bars of both ECO configurations
+     - after ``make eco``: release 1.1's views' sizes and checksums, then
+       the release bars of both ECO configurations (each a whole run of the
+       sign-off command, without the kit's extra rule decks at crx_core,
+       which the command leaves out at a release of over 10,000 cells)
 
 .. list-table:: Folders of the repository
    :header-rows: 1
@@ -544,7 +550,7 @@ failure is listed in the pending list as the tool row
 crx_chip:routing:top_layer, and crx_chip therefore ends in SIGNOFF OPEN rather
 than PASS. The row stays, because the ports cannot move off the bond pads.
 It was tried again with version 1.6d of the sign-off command in release_1_0,
-with the same result.
+and on release 1.1's chip in release_1_1b, with the same result.
 
 flow/check_signal_layers.py stands in for the check. ``make
 chip-signal-layers`` runs it on the routed chip DEF with Metal5 as the top
@@ -554,6 +560,31 @@ vias. The ports are reported apart. Its test runs in the same target and
 must fail on a copy of the DEF with a wire moved to TopMetal1 and on one with
 a via it cannot read. On release_1_0 it passed, and no routed net of
 crx_chip lies above Metal5.
+
+Release 1.1
+===========
+
+Release 1.1 adds three mask registers, BIN_MASK_0 to BIN_MASK_2 at 0x10 to
+0x12, and the counter MASK_COUNT at 0x13, and ID reads 0xC0A2 (Euporie-CRX
+Interface, section Registers; Euporie-CRX Specification, section Bin mask).
+For integration nothing else changes: crx_chip's pins, pad order, die,
+routing and netlist are release 1.0's, and crx_core's abstract, ports, pins
+and outline are release 1.0's. The change is 706 cells added inside crx_core
+in free sites (Euporie-CRX Specification, section Functional ECO of revision
+1.1), so crx_core's GDS, netlist, parasitics and timing views are new, and
+crx_chip's GDS is merged again with that block.
+
+``make eco`` builds release 1.1 from a clean checkout into build/eco, its
+hand-off views into build/eco/views (the same views as release 1.0's, each
+checked by ``make eco-views-check``), and views/eco holds its committed text
+views. The sizes and checksums of release 1.1's views are in
+runs/release_1_1.rst. In release_1_1b crx_core's ECO passed the release bars
+(SIGNOFF PASS), and crx_chip's failed on two tool rows: the routing row above,
+and crx_chip_eco:frozen, since the frozen check stops on a start layout equal
+to the final one, which release 1.1's unchanged chip layout is by design.
+``make eco-chip-frozen`` stands in for it: the chip's DEF, database,
+netlist, constraints and parasitics equal release 1.0's byte for byte, and a
+DEF with one cell moved is found.
 
 Known limits
 ============

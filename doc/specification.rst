@@ -2055,6 +2055,9 @@ Revision history
    * - 1.1
      - The bin mask (BIN_MASK_0 to BIN_MASK_2, MASK_COUNT) and ID 0xC0A2, made
        as a functional ECO of crx_core (`Functional ECO of revision 1.1`_).
-       Built from a clean checkout of 3c5fdf0 and signed off at crx_core
-       (SIGNOFF PASS, run release_1_1); crx_chip is open only on tool
-       rows. Not yet released: the release bars have not run.
+       Release 1.1 at commit a96ef84: built from a clean checkout of it in
+       run release_1_1b, where crx_core passed the release bars (SIGNOFF
+       PASS) and crx_chip failed them only on its two tool rows, routing's
+       top layer and frozen. Its sign-off run, release_1_1, ran crx_core
+       with the kit's extra rule decks (SIGNOFF PASS). Its run record gives
+       the verdicts of both levels and the views' checksums.

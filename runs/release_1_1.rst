@@ -1,13 +1,102 @@
-Release 1.1: build and sign-off of the bin mask ECO
-===================================================
+Release 1.1: build, sign-off and release bars of the bin mask ECO
+=================================================================
 
-Release 1.1 adds the bin mask (Euporie-CRX Specification, sections Bin mask and Functional ECO of
-revision 1.1) to release 1.0 as a functional ECO of crx_core. The run release_1_1 took a fresh
+Release 1.1 is commit a96ef84. It adds the bin mask (Euporie-CRX Specification, sections Bin
+mask and Functional ECO of revision 1.1) to release 1.0 as a functional ECO of crx_core. Two runs
+from fresh clones, each with build/ a link to an empty folder and an empty HOME, and 8 threads
+for each sign-off, make its record:
+
+- release_1_1b, the release run, on one commit, a96ef84: ``make eco``, then the project's checks
+  of ``make eco-signoff`` (all its steps but the two that run the sign-off command), then
+  ``make eco-release`` (the views' sizes and checksums, then the sign-off command with
+  ``--release`` on each ECO configuration, which runs every check and the release bars), then
+  release 1.0's ``make signoff``, one after the other (section `Run release_1_1b`_).
+- release_1_1, the sign-off run whose figures runs/signoff.csv holds: a clone of 3c5fdf0 through
+  ``make eco`` and ``make eco-signoff SIGNOFF_ARGS=--record``, with the kit's extra rule decks on
+  crx_core (the sections from `Verdicts`_ to `Figures`_). The commits from 3c5fdf0 to a96ef84
+  change the pending list, the stand-in ``make eco-chip-frozen`` and records, and no source,
+  flow or sign-off configuration.
+
+The release run did not run the sign-off command without ``--release``: its release runs are
+whole sign-offs of the same configurations, and the extra rule decks, which the command leaves
+out at a release of over 10,000 cells, ran on crx_core in release_1_1 on a layout that
+release_1_1b rebuilt equal (below). crx_core's ECO is signed off and passes the release bars.
+crx_chip's ECO is not signed off: at the release bars it failed only on its two tool rows,
+routing top_layer and frozen, as release_1_1's sign-off left it open on them.
+
+Run release_1_1b
+----------------
+
+============================== ============ =====================================================
+step                           duration     result
+============================== ============ =====================================================
+make eco                       24 min 7 s   release 1.0's layouts, the patched sources, the ECO
+                                            stage, release 1.1's crx_chip and the views of both
+                                            levels
+project checks of eco-signoff  10 min 0 s   16 passed, 0 failed (eco-core-equivalence to
+                                            eco-chip-frozen, as listed in `make eco-signoff`_)
+eco-views-manifest             3 s          the table in `Hand-off views`_
+eco-release-core               39 min 14 s  SIGNOFF PASS crx_core_eco: 30 passed; not applicable:
+                                            lock (no lock in a clone), levels, goals, faults
+eco-release-chip               56 min 24 s  SIGNOFF FAIL crx_chip_eco (not signed off): 30
+                                            passed; failed: frozen, routing; not applicable:
+                                            lock, faults
+make signoff (release 1.0)     106 min 0 s  22 passed, 0 failed: SIGNOFF PASS crx_core (29 passed),
+                                            SIGNOFF OPEN crx_chip (30 passed, open only on routing,
+                                            its tool row), every project check passed
+============================== ============ =====================================================
+
+The record check passed at both levels (20 and 21 items): every main figure of the release runs
+lies within 2% of the rows of release_1_1 in runs/signoff.csv. The project checks gave release
+1.1's figures of the table in `Figures`_ to the last digit: equivalence EQUIVALENT, core tree
+1.789 and 0.288 ns at slow, flat setup +0.441 ns and hold +0.049 ns in func and shift, idle power
+8.997% (5.181 against 57.588 mW), ADC, host and SPI figures as release 1.0, chains of 1659, 1658,
+1658 and 1658 flops in crx_core and five in crx_chip shifted without a wrong bit, xcheck on RTL
+and netlists, utilization 53.08%, 24 views read back, pad order, 286 crossing nets, and the
+chip's layout equal to release 1.0's byte for byte.
+
+The layouts equal release_1_1's. crx_core's ECO'd DEF, netlist and slow parasitics and release
+1.0's crx_core DEF have the same SHA-256 in both clones, and so has release 1.1's chip DEF; the
+GDS files differ only in their records of creation time (BGNLIB and BGNSTR: with those left out
+both levels' GDS views hash the same), and the SPEF views only in their ``*DATE`` line. The ECO
+cells' picture was drawn again with no pixel changed (ImageMagick's compare counts 0), though
+its PNG bytes differ.
+
+Release bar excerpts, crx_core_eco (``signoff run signoff/crx_core_eco.toml -j 8 --release``)::
+
+   SIGNOFF PASS crx_core_eco: 30 passed; not applicable: lock, levels, goals, faults
+   frozen pass 5 of 5 items: cells_added 706, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 1017
+   slack pass 42 of 42 items: setup 0.389339 ns (func, slow), hold 0.08814 ns (func and shift, fast)
+   drc pass 3 of 3 items; note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   ir pass 2 of 2 items: 0.0502% (0.603 mV); power 66.72 mW
+   mutants pass: 93.3% of all (28 of 30), 100% of control (20 of 20); survivors 3 and 18 (all)
+   coverage pass: lines 99.85%, branches 99.19%
+   record pass 20 of 20 items
+
+Release bar excerpts, crx_chip_eco (``signoff run signoff/crx_chip_eco.toml -j 8 --release``)::
+
+   SIGNOFF FAIL crx_chip_eco (not signed off): 30 passed; failed: frozen, routing; not applicable: lock, faults
+   ERROR frozen 0 of 1 items passed: error run: frozen.start is the final layout itself [open: tool: ...]
+   FAIL routing 5 of 6 items passed: fail top_layer: 54 nets above Metal5: adc_clk0 on TopMetal2 at 105.000 790.000 um, ... [open: tool: ...]
+   slack pass 45 of 45 items: setup 1.494986 ns (slow), hold 0.02003 ns (fast)
+   drc pass 3 of 3 items, 3379 s; lvs pass 24 of 24; ir pass 0.542% (6.51 mV); power 86.71 mW
+   mutants pass: 96.7% of all (29 of 30), 90% of control (18 of 20); survivors 5, 92 and 94
+   levels pass 1 of 1; goals pass 2 of 2 (bench_replay_speed 2.05, die_area_um2 6.3504e+06)
+   record pass 21 of 21 items
+
+Both tool rows were tried again with the sign-off command's version 1.6d before the run, by
+``--only frozen`` and ``--only routing`` on release_1_1's clone, and again at the release bars:
+unchanged. A start database in the layout tool's format still stops the check's reader (schema
+0.139 against 0.129).
+
+Run release_1_1
+---------------
+
+The run release_1_1 took a fresh
 clone of 3c5fdf0, with build/ a link to an empty folder and an empty HOME, through ``make eco``
 and then ``make eco-signoff SIGNOFF_ARGS=--record``, one after the other, at 8 threads for each
-sign-off. The release bars (``make eco-release``) were not run: they did not fit in the session
-after the sign-off of crx_core, whose extra rule decks alone took 2 hours 35 minutes. Release 1.1
-is therefore signed off at crx_core but not released.
+sign-off. The release bars were not run in it: they did not fit in that session after the sign-off
+of crx_core, whose extra rule decks alone took 2 hours 35 minutes. They ran in release_1_1b.
 
 During the run two commits joined the clone, by a fast-forward after make eco-signoff's
 crx_chip step had started on 3c5fdf0: 9cd63ca adds the pending row crx_chip_eco:frozen and the
@@ -169,19 +258,28 @@ paths to 0.3 ns of setup slack.
 Release 1.0
 -----------
 
-In the same clone, after make eco-signoff, ``make views`` built release 1.0's hand-off views of
-both levels from the release 1.0 layouts that make eco had built (15 min 23 s, the chip's fill
-included), and ``signoff run signoff/crx_LEVEL.toml --only lock,rebuilt`` passed at both levels:
-the committed views of release 1.0 in views/ equal the rebuilt ones (6 of 6 items each). The whole
-``make signoff`` of release 1.0 was not run again in this session.
+In release_1_1b, after the release bars, release 1.0's ``make signoff`` ran in the same clone of
+a96ef84 on the release 1.0 layouts that make eco had built (106 minutes, its chip fill and views
+included). It gave release 1.0's verdicts and figures (run release_1_0): crx_core SIGNOFF PASS,
+29 passed, setup +0.389 ns and hold +0.089 ns, IR 0.051%, power 66.89 mW; crx_chip SIGNOFF OPEN,
+30 passed, open only on its routing tool row, setup +1.495 ns and hold +0.020 ns, IR 0.544%,
+power 86.96 mW; both record checks passed against release 1.0's rows of runs/signoff.csv; the
+project checks all passed (flat setup +0.442 ns and hold +0.049 ns, idle power 8.6%, committed
+views rebuilt equal, every chain shifted). ``make release`` of release 1.0 was not run again.
+
+In release_1_1, ``make views`` built release 1.0's views in that clone and ``signoff run
+signoff/crx_LEVEL.toml --only lock,rebuilt`` passed at both levels (6 of 6 items each).
 
 Hand-off views
 --------------
 
 ``make eco-views-manifest`` (flow/views/manifest.py) wrote the table below from build/eco/views of
-the release clone, on 9cd63ca, whose views are those of 3c5fdf0 (the commits between touch no
-flow). The GDS, netlists and SPEF are not committed; LEF, Liberty and SDC are in views/eco, and the
-sign-off command's rebuilt check compared them with these at both levels (6 of 6 items each).
+the clone of release_1_1b, at a96ef84. The GDS, netlists and SPEF are not committed; LEF, Liberty
+and SDC are in views/eco, and the sign-off command's rebuilt check compared them with these at
+both levels at the release bars (6 of 6 items each). Against the table of release_1_1 (on
+9cd63ca) only the GDS and SPEF checksums differ, by their creation dates: the GDS files hash the
+same with their BGNLIB and BGNSTR records left out, and the SPEF files differ only in their
+``*DATE`` line.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -194,7 +292,7 @@ sign-off command's rebuilt check compared them with these at both levels (6 of 6
    * - crx_core
      - crx_core.gds
      - 74242604
-     - ``e2b4ee1b7b438d927f38578f16d484b0f9226fd45b77a8fecc02b6d4b87ff512``
+     - ``24abed5cd866459bcf099241b56a8f969a3c2c2f2cdafe2f15fadd9ca0bd9cda``
    * - crx_core
      - crx_core.lef
      - 99693
@@ -214,7 +312,7 @@ sign-off command's rebuilt check compared them with these at both levels (6 of 6
    * - crx_core
      - crx_core_fast.spef
      - 55320241
-     - ``ce505079301d882164ad4d79a94536c72e0b13c9461f9ec2aa01fe2baf7d1c33``
+     - ``536d181402afd4ba6a85a155450f3e9ecfea89a57e41f6792e56af570bb7eec3``
    * - crx_core
      - crx_core_func.sdc
      - 57613
@@ -230,7 +328,7 @@ sign-off command's rebuilt check compared them with these at both levels (6 of 6
    * - crx_core
      - crx_core_slow.spef
      - 55320241
-     - ``4f8e4cfb3718a3fd1f66d7654c68fb26f4f95f7ab683d89b7cd6dd6c2b8227c0``
+     - ``44f38c2ff27ae09cb34d2175670a04f404d9af1d80652114735f8e80074aa4f1``
    * - crx_core
      - crx_core_typ.lib
      - 445049
@@ -238,11 +336,11 @@ sign-off command's rebuilt check compared them with these at both levels (6 of 6
    * - crx_core
      - crx_core_typ.spef
      - 55320238
-     - ``716cafbbeb8403cc45b61fded5d788d50ed0de9b9d6d49535bc111b41b174a4f``
+     - ``db655bdfb00a341ccd844008ec1597f9a42928173b3e638aa3ced1ff99b81a97``
    * - crx_chip
      - crx_chip.gds
      - 141663026
-     - ``b35ee77d5b26f754199b64dc2314726541789429d9b6531b2e70b4077604721e``
+     - ``3f119e50f9a14b5b0a3df7a72cf36f71a237a38aaceed462d38ef7e38f4aca8e``
    * - crx_chip
      - crx_chip.lef
      - 16478
@@ -262,7 +360,7 @@ sign-off command's rebuilt check compared them with these at both levels (6 of 6
    * - crx_chip
      - crx_chip_fast.spef
      - 4837788
-     - ``9d43ef48b4f532b96b0be5d7393f0e96502f5a2e7dd2a8e2d5bc0831e5562683``
+     - ``65372e67880a69a8d66ed5914d4375e0f27ced7e58fc9bdd0e2a9dfed23b656d``
    * - crx_chip
      - crx_chip_func.sdc
      - 27199
@@ -278,7 +376,7 @@ sign-off command's rebuilt check compared them with these at both levels (6 of 6
    * - crx_chip
      - crx_chip_slow.spef
      - 4837788
-     - ``f8c7e404316623ae563f6cf14e2a5ce9a07c20aa4c30c596f6d0d947fadae3f7``
+     - ``7724e09d61f3fbd461dbda900f2a1067bc84e785ea90c3ca534b37ee1c5c7182``
    * - crx_chip
      - crx_chip_typ.lib
      - 209452
@@ -286,4 +384,4 @@ sign-off command's rebuilt check compared them with these at both levels (6 of 6
    * - crx_chip
      - crx_chip_typ.spef
      - 4837785
-     - ``27ff1256da6697b6fc3c1250da1ba68ad74e09d6500a16fb0fe7e360c953852d``
+     - ``c7aa42cc442ec8e811dbc25fcec9c3008420289e609bfd0b3126ba0c03f46591``

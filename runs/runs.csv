@@ -77,3 +77,7 @@ eco_rtl,crx_chip,sources (release 1.1),,,,,,,,2026-12-22 23:02,bde1c6b,"patched 
 eco_build_1_1,crx_core,functional ECO (release 1.1),0.305,0.000,0.103,,0,,,2026-12-23 01:08,bc149b7,"ECO stage's own timing in the working folder: 706 cells added (67 scan flops shared among four chains: 1659 1658 1658 1658), none moved or removed but 3032 fill, 842 nets routed again; setup repaired to 0.3 ns"
 release_1_1,crx_core,sign-off (release 1.1),0.389,0.000,0.088,,0,812782,38201,2026-12-23 04:37,3c5fdf0,"clean clone, make eco and make eco-signoff: SIGNOFF PASS crx_core_eco, 29 passed, extra rule decks run (drc 2 h 35 min); frozen: 706 cells added, 0 removed, resized or moved, 1017 nets rerouted"
 release_1_1,crx_chip,sign-off (release 1.1),1.495,0.000,0.020,,0,95938,2916,2026-12-23 05:43,9cd63ca,"clean clone of 3c5fdf0 fast-forwarded to 9cd63ca: SIGNOFF OPEN crx_chip_eco, 29 passed, open only on the tool rows frozen (start equals the unchanged final layout) and routing top_layer; release bars not run"
+release_1_1b,crx_core,release bars (release 1.1),0.389,0.000,0.088,,0,812782,38201,2026-12-23 08:04,a96ef84,"clean clone of a96ef84: make eco, the project checks of make eco-signoff (16 passed), make eco-release: SIGNOFF PASS crx_core_eco with --release, 30 passed, record 20 of 20; the command leaves the extra rule decks out at a release of over 10,000 cells"
+release_1_1b,crx_chip,release bars (release 1.1),1.495,0.000,0.020,,0,95938,2916,2026-12-23 09:00,a96ef84,"same clone: SIGNOFF FAIL crx_chip_eco with --release, 30 passed, failed only on the tool rows frozen and routing top_layer; record 21 of 21"
+release_1_1b,crx_core,sign-off (release 1.0),0.389,0.000,0.089,,0,802311,36888,2026-12-23 10:03,a96ef84,"same clone, make signoff of release 1.0 after the release bars: SIGNOFF PASS crx_core, 29 passed, figures of release_1_0"
+release_1_1b,crx_chip,sign-off (release 1.0),1.495,0.000,0.020,,0,95938,2916,2026-12-23 10:46,a96ef84,"same clone: SIGNOFF OPEN crx_chip, 30 passed, open only on its routing tool row; 22 steps of make signoff passed"

@@ -92,15 +92,23 @@ the capture slack is given for the I flops on the rising edge and the Q flops on
 
 ## Status
 
-Release 1.0 is commit c7daedf (runs/release_1_0.rst). Release 1.1, the bin mask ECO, was built
-and signed off at crx_core from a clean clone of 3c5fdf0 in run release_1_1 (runs/release_1_1.rst)
-but is not released: its release bars have not run. From a clean checkout of it, `make signoff`
-built both levels to GDS and their views, signed off crx_core (SIGNOFF PASS) and left crx_chip
-SIGNOFF OPEN, 29 checks passed and open only on the routing check's tool row; every project check
-passed. At the release bars crx_core passed (SIGNOFF PASS) and crx_chip failed only on that tool row, since a release allows nothing open. The RTL is
-frozen (Euporie-CRX Specification, section RTL freeze): a change to rtl/ needs a reason from a
-report, a review or a failing test, written in its commit. What fails is in signoff/pending, each
-row with its figure and cause.
+Release 1.1 is commit a96ef84 (runs/release_1_1.rst): release 1.0 with the bin mask (BIN_MASK_0 to
+BIN_MASK_2 and MASK_COUNT, ID 0xC0A2), made as a functional ECO of crx_core on release 1.0's final
+database. In run release_1_1b, from a clean checkout of a96ef84, `make eco` built it, the project's
+checks of `make eco-signoff` passed on its layouts, and at the release bars (`make eco-release`)
+crx_core's ECO passed (SIGNOFF PASS, 30 passed) and crx_chip's failed only on its two tool rows,
+routing top_layer and frozen, since a release allows nothing open. The sign-off run release_1_1
+(clean clone of 3c5fdf0, whose sources, layout flow and sign-off configurations equal a96ef84's)
+signed off crx_core's ECO with the kit's extra rule decks and left crx_chip's open on the same two
+tool rows. The table of release 1.1's figures against release 1.0's is in runs/release_1_1.rst,
+section Figures. The commits after a96ef84 change records and documents only.
+
+Release 1.0 is commit c7daedf (runs/release_1_0.rst) and still builds: in release_1_1b, `make
+signoff` on a96ef84 gave its verdicts and figures again (crx_core SIGNOFF PASS, crx_chip SIGNOFF
+OPEN only on its routing tool row, 22 steps passed). The RTL is frozen (Euporie-CRX Specification,
+section RTL freeze): a change to rtl/ needs a reason from a report, a review or a failing test,
+written in its commit; release 1.1's changes are patches in eco/. What fails is in signoff/pending,
+each row with its figure and cause.
 
 Closed:
 - Specification, interface document, design review table, Python reference model and two Murphi
@@ -115,11 +123,28 @@ Closed:
   (doc/pad_order.rst, `make pad-order-check`), the exit-criteria figures (doc/integration.rst) and
   the integration notes.
 - Whole sign-off of both levels and the release bars in release_1_0, recorded in runs/signoff.csv.
+- Release 1.1: the bin mask as patches to the RTL, model and bench in eco/ (the bench's new cases
+  within the twelve runs), the ECO stage of crx_core (706 cells added in free sites, none of
+  release 1.0's moved, resized or removed but fill, 67 scan flops shared among the four chains,
+  runs/core_eco_mask.rst), release 1.1's crx_chip (release 1.0's routed chip unchanged, its GDS
+  merged again), the hand-off views (views/eco), `make eco`, `make eco-signoff` and
+  `make eco-release`. crx_core's ECO: SIGNOFF PASS in release_1_1 with the kit's extra rule decks
+  (setup +0.389 ns, hold +0.088 ns, IR 0.050%; frozen: 706 cells added, none removed, resized or
+  moved) and at the release bars in release_1_1b. Every project check passed on release 1.1's
+  layouts in both runs (flat setup +0.441 ns and hold +0.049 ns, idle power 9.0%, utilization
+  53.08%, all chains shifted).
 
 Open:
-- crx_chip:routing:top_layer (tool row): the routing check counts the chip's ports, which stand on
-  the bond pads' TopMetal2; flow/check_signal_layers.py stands in and finds no routed net above
-  Metal5. Tried again with the sign-off command's version 1.6d in release_1_0: unchanged.
+- crx_chip:routing:top_layer and crx_chip_eco:routing:top_layer (tool rows): the routing check
+  counts the chip's ports, which stand on the bond pads' TopMetal2; flow/check_signal_layers.py
+  stands in and finds no routed net above Metal5. Tried again with the sign-off command's version
+  1.6d in release_1_0 and release_1_1b: unchanged.
+- crx_chip_eco:frozen (tool row): the frozen check stops on a start layout that equals the final
+  one, and release 1.1's chip layout is release 1.0's unchanged by design; release 1.0's database
+  as the start stops the check's reader (schema 0.139 against 0.129). `make eco-chip-frozen` stands
+  in (the chip's DEF, database, netlist, constraints and parasitics equal release 1.0's byte for
+  byte; a DEF with one cell moved is found). Tried again in release_1_1b: unchanged. So crx_chip's
+  ECO is open on two tool rows, not on the routing row alone.
 - crx_core's global route ends with one track of overflow on a single Metal2 gcell edge where the
   router reports free tracks (signoff/pending); four attempts are in runs/core_channel_regions.rst.
 - Surviving mutants (runs/mutant_survivors.rst, run mut13 on e1f9275): crx_core's 3 and 18 and
@@ -128,23 +153,8 @@ Open:
   draws stand at 28 of 30 and 20 of 20, crx_chip's at 29 of 30 and 18 of 20. The test_mode case
   for crx_core's 98 enables capture in test_mode, which the specification does not list as a use.
 - The kit's extra rule decks are left out on release 1.0's crx_core; they passed on release 1.1's
-  ECO'd crx_core in release_1_1 (2 h 35 min of the sign-off's drc check), and on crx_chip.
-- Release 1.1, the bin mask (BIN_MASK_0 to BIN_MASK_2 and MASK_COUNT, ID 0xC0A2) made as a
-  functional ECO of crx_core on release 1.0's final database (runs/release_1_1.rst, run
-  release_1_1 from a clean clone of 3c5fdf0, see there for the later commits it took in).
-  `make eco` builds it from a clean checkout: release 1.0's layouts, the patched sources, the ECO
-  stage (706 cells added, none of release 1.0's moved, resized or removed but fill, 67 scan flops
-  shared among the four chains, runs/core_eco_mask.rst), the ECO'd block's views, release 1.1's
-  crx_chip (release 1.0's routed chip unchanged, its GDS merged again) and the hand-off views
-  (views/eco). `make eco-signoff` signed off crx_core's ECO (SIGNOFF PASS, 29 passed, with the
-  kit's extra rule decks: setup +0.389 ns, hold +0.088 ns, IR 0.050%) and left crx_chip's ECO
-  SIGNOFF OPEN, 29 passed, open only on the tool rows routing top_layer and frozen (setup +1.495
-  ns, hold +0.020 ns); every project check passed on release 1.1's layouts (flat setup +0.441 ns
-  and hold +0.049 ns, idle power 9.0%, utilization 53.08%, all chains shifted). Open in release 1.1: the release bars of both ECO configurations
-  (`make eco-release`), not run; crx_chip_eco:frozen is a tool row (the check refuses a start
-  equal to the final layout, and the chip's layout is release 1.0's unchanged by design;
-  `make eco-chip-frozen` stands in). Release 1.0 stays the handed-over release, and `make
-  signoff` still builds it.
+  ECO'd crx_core in release_1_1 (2 h 35 min of the sign-off's drc check), and on crx_chip. The
+  release bars leave them out on crx_core, as the command does at a release of over 10,000 cells.
 
 Known limits of the design are listed in doc/integration.rst.
 
@@ -158,6 +168,7 @@ Known limits of the design are listed in doc/integration.rst.
     make eco-core    # release 1.1: the functional ECO stage on release 1.0's final crx_core, into build/eco/core
     make eco         # release 1.1 from a clean checkout: release 1.0's layouts, the ECO, release 1.1's chip and views
     make eco-signoff # after make eco: the sign-off command on both ECO configurations and the project's checks
+    make eco-release # after make eco: release 1.1's views' sizes and checksums, then the release bars of both ECO configurations
 
 A whole `make signoff` takes about 100 minutes on eight threads (release_1_0); `SIGNOFF_ARGS=--record` renews
 runs/signoff.csv. The other targets and the folders of the repository are listed in
