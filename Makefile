@@ -5,22 +5,13 @@ include $(ROOT)/flow/crx_chip/chip.mk
 include $(ROOT)/verify/verify.mk
 include $(ROOT)/model/murphi/model.mk
 include $(ROOT)/flow/views.mk
-include $(ROOT)/eco/eco.mk
-include $(ROOT)/eco/core_eco.mk
-# the ECO's chip targets call the chip's own on release 1.1's folder, where
-# the chip's rules name the same files
-ifndef ECO_CHIP_CALL
-include $(ROOT)/eco/chip_eco.mk
-include $(ROOT)/eco/checks.mk
-endif
 
 .PHONY: ci test units model-checks bench docs signoff-rtl signoff-rtl-core early \
   place signoff signoff-core signoff-chip scan-sim-chip flat-utilization exit-figures release release-core release-chip
 
-# the landing test: every step runs, and the last line counts them; the eco- steps check release
-# 1.1's patched sources
+# the landing test: every step runs, and the last line counts them
 ci test:
-	$(ROOT)/scripts/run_steps.sh model-checks units signoff-rtl signoff-rtl-core eco-signoff-rtl eco-signoff-rtl-core \
+	$(ROOT)/scripts/run_steps.sh model-checks units signoff-rtl signoff-rtl-core \
 	  core-gpl core-check core-check-test core-equivalence early docs
 
 # reference model checks

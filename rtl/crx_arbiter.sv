@@ -27,6 +27,7 @@ module crx_arbiter
   input  logic             capture_enable,
   input  logic [2:0]       merge_window,
   input  logic [15:0]      replay_length,
+  input  logic [47:0]      bin_mask,
 
   input  logic [3:0]       slot_busy,
   input  logic [3:0]       slot_release,
@@ -45,7 +46,8 @@ module crx_arbiter
   output logic [2:0]       merge_inc,
   output logic [2:0]       drop_full_inc,
   output logic [2:0]       drop_old_inc,
-  output logic [2:0]       replay_inc
+  output logic [2:0]       replay_inc,
+  output logic [2:0]       mask_inc
 );
 
   localparam int ENTRIES = 8;
@@ -120,6 +122,14 @@ module crx_arbiter
   assign lane_tick = {1'b0, frame_written};
   assign lane_stopped = {1'b1, lane_off};
 
+  // bin mask at the input, where bins 48 to 63 never occur
+  logic [63:0] mask_vector;
+  logic        masked [2];
+
+  assign mask_vector = {16'h0000, bin_mask};
+  assign masked[0] = mask_vector[det0_bin];
+  assign masked[1] = mask_vector[det1_bin];
+
   // detection inputs, registered, then aged against the ring's write index; a detection of a
   // lane that stops on its way is marked dead and is discarded at the head
   logic       in_valid [2];
@@ -138,8 +148,8 @@ module crx_arbiter
         aged_detection[p] <= '0;
       end
     end else begin
-      in_valid[0] <= det0_valid;
-      in_valid[1] <= det1_valid;
+      in_valid[0] <= det0_valid && !masked[0];
+      in_valid[1] <= det1_valid && !masked[1];
       in_dead[0] <= lane_stopped[det0_bin[5:4]];
       in_dead[1] <= lane_stopped[det1_bin[5:4]];
       in_detection[0] <= '{bin: det0_bin, score: det0_score, edge_channel: det0_edge, start: det0_start,
@@ -593,12 +603,14 @@ module crx_arbiter
       drop_full_inc <= 3'd0;
       drop_old_inc <= 3'd0;
       replay_inc <= 3'd0;
+      mask_inc <= 3'd0;
     end else begin
       detect_inc <= 3'(create);
       merge_inc <= 3'(merge || discard);
       drop_full_inc <= 3'(queue_drops) + 3'(handle && !merge && !(|match_other) && no_free);
       drop_old_inc <= 3'(|drop) + 3'(removed);
       replay_inc <= 3'(granting);
+      mask_inc <= 3'(det0_valid && masked[0]) + 3'(det1_valid && masked[1]);
     end
   end
 

@@ -90,6 +90,7 @@ module crx_core
   logic [4:0]  sync_threshold;
   logic [2:0]  merge_window;
   logic [15:0] replay_length;
+  logic [47:0] bin_mask;
   logic        capture_on;
   logic        draining;
   logic [2:0]  lane_alive;
@@ -99,6 +100,7 @@ module crx_core
   logic [2:0]  drop_old_inc;
   logic [2:0]  replay_inc;
   logic [2:0]  abort_inc;
+  logic [2:0]  mask_inc;
 
   crx_regs u_regs (
     .clk(core_clk),
@@ -117,6 +119,7 @@ module crx_core
     .sync_threshold(sync_threshold),
     .merge_window(merge_window),
     .replay_length(replay_length),
+    .bin_mask(bin_mask),
     .capture_active(capture_on),
     .draining(draining),
     .lane_alive(lane_alive),
@@ -126,7 +129,8 @@ module crx_core
     .drop_full_inc(drop_full_inc),
     .drop_old_inc(drop_old_inc),
     .replay_inc(replay_inc),
-    .abort_inc(abort_inc)
+    .abort_inc(abort_inc),
+    .mask_inc(mask_inc)
   );
 
   // capture enable, drain and datapath restart
@@ -355,6 +359,7 @@ module crx_core
     .capture_enable(capture_on),
     .merge_window(merge_window),
     .replay_length(replay_length),
+    .bin_mask(bin_mask),
     .written_index0(written_index0),
     .written_index1(written_index1),
     .written_index2(written_index2),
@@ -374,6 +379,7 @@ module crx_core
     .drop_old_inc(drop_old_inc),
     .replay_inc(replay_inc),
     .abort_inc(abort_inc),
+    .mask_inc(mask_inc),
     .drain_idle(drain_idle)
   );
 

@@ -16,7 +16,7 @@ package crx_pkg;
 
   // host port words
   localparam logic [15:0] CRX_IDLE_WORD = 16'hFFFF;
-  localparam logic [15:0] CRX_ID = 16'hC0A1;
+  localparam logic [15:0] CRX_ID = 16'hC0A2;
 
   // register addresses
   localparam logic [6:0] CRX_REG_ID = 7'h00;
@@ -35,6 +35,10 @@ package crx_pkg;
   localparam logic [6:0] CRX_REG_DROP_OLD_COUNT = 7'h0D;
   localparam logic [6:0] CRX_REG_REPLAY_COUNT = 7'h0E;
   localparam logic [6:0] CRX_REG_ABORT_COUNT = 7'h0F;
+  localparam logic [6:0] CRX_REG_BIN_MASK_0 = 7'h10;
+  localparam logic [6:0] CRX_REG_BIN_MASK_1 = 7'h11;
+  localparam logic [6:0] CRX_REG_BIN_MASK_2 = 7'h12;
+  localparam logic [6:0] CRX_REG_MASK_COUNT = 7'h13;
 
   // reset values
   localparam logic [4:0] CRX_SYNC_LENGTH_RESET = 5'd24;

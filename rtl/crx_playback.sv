@@ -20,6 +20,7 @@ module crx_playback (
   input  logic        capture_enable,
   input  logic [2:0]  merge_window,
   input  logic [15:0] replay_length,
+  input  logic [47:0] bin_mask,
 
   input  logic [6:0]  written_index0,
   input  logic [6:0]  written_index1,
@@ -43,6 +44,7 @@ module crx_playback (
   output logic [2:0]  drop_old_inc,
   output logic [2:0]  replay_inc,
   output logic [2:0]  abort_inc,
+  output logic [2:0]  mask_inc,
   output logic        drain_idle
 );
 
@@ -97,6 +99,7 @@ module crx_playback (
     .capture_enable     (capture_enable),
     .merge_window       (merge_window),
     .replay_length      (replay_length),
+    .bin_mask           (bin_mask),
     .slot_busy          (slot_busy),
     .slot_release       (slot_release),
     .slot_release_index (slot_release_index),
@@ -113,7 +116,8 @@ module crx_playback (
     .merge_inc          (merge_inc),
     .drop_full_inc      (drop_full_inc),
     .drop_old_inc       (drop_old_inc),
-    .replay_inc         (replay_inc)
+    .replay_inc         (replay_inc),
+    .mask_inc           (mask_inc)
   );
 
   crx_replay u_replay0 (

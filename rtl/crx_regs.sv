@@ -19,6 +19,7 @@ module crx_regs
   output logic [4:0]  sync_threshold,
   output logic [2:0]  merge_window,
   output logic [15:0] replay_length,
+  output logic [47:0] bin_mask,
 
   input  logic        capture_active,
   input  logic        draining,
@@ -30,7 +31,8 @@ module crx_regs
   input  logic [2:0]  drop_full_inc,
   input  logic [2:0]  drop_old_inc,
   input  logic [2:0]  replay_inc,
-  input  logic [2:0]  abort_inc
+  input  logic [2:0]  abort_inc,
+  input  logic [2:0]  mask_inc
 );
 
   localparam int COUNTERS = 6;
@@ -68,6 +70,7 @@ module crx_regs
   logic [4:0]  threshold_q;
   logic [2:0]  window_q;
   logic [15:0] replay_q;
+  logic [47:0] mask_q;
 
   logic [4:0]  length_clamped;
   logic [2:0]  window_clamped;
@@ -94,6 +97,7 @@ module crx_regs
       threshold_q <= CRX_SYNC_THRESHOLD_RESET;
       window_q <= CRX_MERGE_WINDOW_RESET;
       replay_q <= CRX_REPLAY_LENGTH_RESET;
+      mask_q <= '0;
     end else if (write_strobe) begin
       case (addr_q)
         CRX_REG_CONTROL:         control_q <= wdata_q[4:0];
@@ -103,6 +107,9 @@ module crx_regs
         CRX_REG_SYNC_THRESHOLD:  threshold_q <= wdata_q[4:0];
         CRX_REG_MERGE_WINDOW:    window_q <= window_clamped;
         CRX_REG_REPLAY_LENGTH:   replay_q <= replay_clamped;
+        CRX_REG_BIN_MASK_0:      mask_q[15:0] <= wdata_q;
+        CRX_REG_BIN_MASK_1:      mask_q[31:16] <= wdata_q;
+        CRX_REG_BIN_MASK_2:      mask_q[47:32] <= wdata_q;
         default: ;
       endcase
     end
@@ -116,6 +123,7 @@ module crx_regs
   assign sync_threshold = threshold_q;
   assign merge_window = window_q;
   assign replay_length = replay_q;
+  assign bin_mask = mask_q;
 
   // sticky overflow, set wins over clear
   logic [2:0] overflow_q;
@@ -168,6 +176,24 @@ module crx_regs
     end
   end
 
+  // masked detections, kept apart because 0x13 does not follow the six above
+  logic [15:0] mask_count_q;
+  logic [16:0] mask_count_sum;
+
+  assign mask_count_sum = {1'b0, mask_count_q} + 17'(mask_inc);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mask_count_q <= '0;
+    end else if (write_strobe && addr_q == CRX_REG_MASK_COUNT) begin
+      mask_count_q <= wdata_q;
+    end else if (mask_count_sum[16]) begin
+      mask_count_q <= 16'hFFFF;
+    end else begin
+      mask_count_q <= mask_count_sum[15:0];
+    end
+  end
+
   // read data and acknowledge
   logic [15:0] read_value;
 
@@ -188,6 +214,10 @@ module crx_regs
       CRX_REG_DROP_OLD_COUNT:  read_value = counter_q[3];
       CRX_REG_REPLAY_COUNT:    read_value = counter_q[4];
       CRX_REG_ABORT_COUNT:     read_value = counter_q[5];
+      CRX_REG_BIN_MASK_0:      read_value = mask_q[15:0];
+      CRX_REG_BIN_MASK_1:      read_value = mask_q[31:16];
+      CRX_REG_BIN_MASK_2:      read_value = mask_q[47:32];
+      CRX_REG_MASK_COUNT:      read_value = mask_count_q;
       default:                 read_value = 16'h0000;
     endcase
   end

@@ -19,8 +19,15 @@ module crx_tb;
   localparam logic [6:0] REG_DROP_OLD_COUNT = 7'h0D;
   localparam logic [6:0] REG_REPLAY_COUNT = 7'h0E;
   localparam logic [6:0] REG_ABORT_COUNT = 7'h0F;
+  localparam logic [6:0] REG_BIN_MASK_0 = 7'h10;
+  localparam logic [6:0] REG_BIN_MASK_1 = 7'h11;
+  localparam logic [6:0] REG_BIN_MASK_2 = 7'h12;
+  localparam logic [6:0] REG_MASK_COUNT = 7'h13;
 
-  localparam logic [15:0] CHIP_ID = 16'hC0A1;
+  // loops over the map reach one address past it
+  localparam int REG_LAST = 20;
+
+  localparam logic [15:0] CHIP_ID = 16'hC0A2;
   localparam logic [15:0] IDLE_WORD = 16'hFFFF;
 
   // case files
@@ -31,6 +38,7 @@ module crx_tb;
   localparam int BINS_MAX = 16 * 16 * 400;
   localparam int FLAG_EDGE = 1;
   localparam int FLAG_DROP = 2;
+  localparam int FLAG_AGED = 4;
   localparam int FLAG_ANY = 8;
   localparam int FLAG_CENTRE = 16;
 
@@ -223,6 +231,15 @@ module crx_tb;
   int case_threshold;
   int case_taps = 4;
   int model_detections [3][16];
+  int model_masked [3][16];
+  logic [47:0] case_mask_first;
+  logic [47:0] case_mask_second;
+  int case_mask_write;
+  int aged_packets;
+
+  // bins that no replay may come from, because every detection of them that could still be
+  // replayed was masked
+  logic [47:0] mask_held = '0;
 
   function automatic logic [15:0] bin_word(input int lane, input int phase, input int frame, input int k);
     int address;
@@ -290,6 +307,24 @@ module crx_tb;
       for (int phase = 0; phase < 16; phase++) begin
         model_detections[lane][phase] = info[INFO_HEADER + INFO_PACKET * packets + 16 * lane + phase];
       end
+    end
+
+    // mask cases carry their masks, the mask write and the masked detections; other cases read 0
+    begin
+      int base;
+      base = INFO_HEADER + INFO_PACKET * packets + 48;
+      case_mask_first = {info[base + 2][15:0], info[base + 1][15:0], info[base][15:0]};
+      case_mask_second = {info[base + 5][15:0], info[base + 4][15:0], info[base + 3][15:0]};
+      case_mask_write = info[base + 6];
+      for (int lane = 0; lane < 3; lane++) begin
+        for (int phase = 0; phase < 16; phase++) begin
+          model_masked[lane][phase] = info[base + 7 + 16 * lane + phase];
+        end
+      end
+    end
+    aged_packets = 0;
+    for (int p = 0; p < packets; p++) begin
+      if ((pkt_flags[p] & FLAG_AGED) != 0) aged_packets++;
     end
     u_adc0.load({prefix, "_lane0_adc.hex"}, case_samples);
     u_adc1.load({prefix, "_lane1_adc.hex"}, case_samples);
@@ -361,11 +396,16 @@ module crx_tb;
         if (data > 4) value = 4;
       end
       REG_REPLAY_LENGTH: value = data;
+      REG_BIN_MASK_0, REG_BIN_MASK_1, REG_BIN_MASK_2, REG_MASK_COUNT: value = data;
       default: begin
-        if (address > REG_ABORT_COUNT) value = 16'h0000;
+        if (address > REG_MASK_COUNT) value = 16'h0000;
       end
     endcase
     return value;
+  endfunction
+
+  function automatic bit is_counter(input int address);
+    return address >= REG_DETECT_COUNT && address <= REG_ABORT_COUNT || address == REG_MASK_COUNT;
   endfunction
 
   task automatic reg_write(input logic [6:0] address, input logic [15:0] data, input int extra = 0);
@@ -375,7 +415,7 @@ module crx_tb;
       fail($sformatf("spi_miso not 0 during a write of 0x%02h", address));
     end
     reg_model[address] = reg_written(address, data);
-    if (address >= REG_DETECT_COUNT && address <= REG_ABORT_COUNT) begin
+    if (is_counter(address)) begin
       reg_known[address] = 1'b1;
     end
     if (address == REG_REPLAY_LENGTH) begin
@@ -422,6 +462,12 @@ module crx_tb;
     reg_write(REG_REPLAY_LENGTH, 16'(replays));
   endtask
 
+  task automatic write_mask(input logic [47:0] mask);
+    reg_write(REG_BIN_MASK_0, mask[15:0]);
+    reg_write(REG_BIN_MASK_1, mask[31:16]);
+    reg_write(REG_BIN_MASK_2, mask[47:32]);
+  endtask
+
   task automatic control(input bit capture, input bit core_reset = 1'b0,
                          input logic [2:0] lane_reset = 3'b000);
     reg_write(REG_CONTROL, {11'h0, lane_reset, core_reset, capture});
@@ -445,6 +491,7 @@ module crx_tb;
     in_reset = 1'b0;
     reg_reset_model();
     slots_clear();
+    mask_held = '0;
     for (int lane = 0; lane < 3; lane++) begin
       align_valid[lane] = 1'b0;
     end
@@ -914,6 +961,9 @@ module crx_tb;
       replay_serial++;
       s_serial[slot] = replay_serial;
       s_packet[slot] = find_packet(bin, index);
+      if (mask_held[bin]) begin
+        fail($sformatf("replay of bin %0d (slot %0d, ring index %0d), which is masked", bin, slot, start));
+      end
       if (s_packet[slot] < 0) begin
         fail($sformatf("replay of bin %0d (slot %0d, ring index %0d) matches no packet", bin, slot, start));
       end else begin
@@ -1039,43 +1089,62 @@ module crx_tb;
     end
   endtask
 
-  // every detection the pipes raise counts once in DETECT, MERGE, DROP_FULL or DROP_OLD, and the
-  // model gives the detections of each lane for its alignment (or either of p and p + 8 while only
+  // the model's detections of the lanes for their alignments (or either of p and p + 8 while only
   // even bins have settled it)
+  task automatic model_span(input int counts [3][16], output int low, output int high);
+    int own;
+    int other;
+    low = 0;
+    high = 0;
+    for (int lane = 0; lane < 3; lane++) begin
+      own = counts[lane][align_phase[lane]];
+      other = counts[lane][(align_phase[lane] + 8) % 16];
+      low += align_odd[lane] || other > own ? own : other;
+      high += align_odd[lane] || other < own ? own : other;
+    end
+  endtask
+
+  // every detection the pipes raise counts once in DETECT, MERGE, DROP_FULL, DROP_OLD or MASK, and
+  // DROP_OLD also counts the waiting entries that age out
   task automatic check_detections();
     logic [15:0] data;
     int counted;
+    int masked;
     int low;
     int high;
-    int other;
     counted = 0;
     for (int n = 0; n < 4; n++) begin
       reg_read(7'(REG_DETECT_COUNT + n), data);
       counted += int'(data) - int'(reg_model[REG_DETECT_COUNT + n]);
     end
-    low = 0;
-    high = 0;
+    reg_read(REG_MASK_COUNT, data);
+    masked = int'(data) - int'(reg_model[REG_MASK_COUNT]);
+    counted += masked - aged_packets;
     for (int lane = 0; lane < 3; lane++) begin
       if (!align_valid[lane]) begin
         fail($sformatf("lane %0d has no alignment, so its detections cannot be counted", lane));
         return;
       end
-      other = model_detections[lane][(align_phase[lane] + 8) % 16];
-      low += align_odd[lane] || other > model_detections[lane][align_phase[lane]] ?
-             model_detections[lane][align_phase[lane]] : other;
-      high += align_odd[lane] || other < model_detections[lane][align_phase[lane]] ?
-              model_detections[lane][align_phase[lane]] : other;
     end
+    model_span(model_detections, low, high);
     if (counted < low || counted > high) begin
       fail($sformatf("the counters show %0d detections, the model %0d to %0d", counted, low, high));
     end
     note($sformatf("detections: counters %0d, model %0d to %0d", counted, low, high));
+    model_span(model_masked, low, high);
+    if (masked < low || masked > high) begin
+      fail($sformatf("MASK_COUNT shows %0d detections, the model %0d to %0d", masked, low, high));
+    end
+    if (high > 0) begin
+      note($sformatf("masked detections: MASK_COUNT %0d, model %0d to %0d", masked, low, high));
+    end
   endtask
 
   // later checks count from the counters' present values
   task automatic counters_baseline();
     logic [15:0] data;
-    for (int a = REG_DETECT_COUNT; a <= REG_ABORT_COUNT; a++) begin
+    for (int a = REG_DETECT_COUNT; a <= REG_MASK_COUNT; a++) begin
+      if (!is_counter(a)) continue;
       reg_read(7'(a), data);
       reg_model[a] = data;
     end
@@ -1095,12 +1164,13 @@ module crx_tb;
   endtask
 
   task automatic show_counters();
-    logic [15:0] values [6];
+    logic [15:0] values [7];
     for (int n = 0; n < 6; n++) begin
       reg_read(7'(REG_DETECT_COUNT + n), values[n]);
     end
-    $display("SUMMARY counters: detect %0d, merge %0d, drop_full %0d, drop_old %0d, replay %0d, abort %0d",
-             values[0], values[1], values[2], values[3], values[4], values[5]);
+    reg_read(REG_MASK_COUNT, values[6]);
+    $display("SUMMARY counters: detect %0d, merge %0d, drop_full %0d, drop_old %0d, replay %0d, abort %0d, mask %0d",
+             values[0], values[1], values[2], values[3], values[4], values[5], values[6]);
   endtask
 
   task automatic finish_run();
@@ -1201,6 +1271,8 @@ module crx_tb;
     end
   endtask
 
+  // MASK_COUNT is cleared only where a mask is set, so that the runs without a mask keep their
+  // timing against the ADC clocks
   task automatic zero_counters();
     for (int a = REG_DETECT_COUNT; a <= REG_ABORT_COUNT; a++) begin
       reg_write(7'(a), 16'h0000);
@@ -1213,7 +1285,8 @@ module crx_tb;
   endtask
 
   // reset, registers and capture on, with only idle words on the port until then
-  task automatic bring_up(input string name, input int replays, input int window = 4);
+  task automatic bring_up(input string name, input int replays, input int window = 4,
+                          input logic [47:0] mask = '0);
     if (name != case_name) begin
       load_case(name);
     end
@@ -1224,6 +1297,8 @@ module crx_tb;
     xcheck_after(100.0);
     configure(case_pattern, case_length, case_threshold, window, replays);
     zero_counters();
+    mask_held = mask;
+    if (mask != '0) write_mask(mask);
     clear_run_counts();
     rx_idle_only = 1'b0;
     control(1'b1);
@@ -1265,7 +1340,7 @@ module crx_tb;
     int replays_before;
     logic [15:0] data;
     logic [15:0] values [4];
-    watchdog_ns = 900000.0;
+    watchdog_ns = 2500000.0;
     load_case("chan");
     chip_reset();
     rx_flush = 1'b0;
@@ -1273,7 +1348,7 @@ module crx_tb;
     xcheck_after(100.0);
 
     // reset values
-    for (int a = 0; a <= 16; a++) begin
+    for (int a = 0; a <= REG_LAST; a++) begin
       reg_check(7'(a), "after reset");
     end
     reg_expect(REG_STATUS, 16'h0000, 16'h00E3, "after reset");
@@ -1286,11 +1361,11 @@ module crx_tb;
     values[2] = 16'hFFFF;
     values[3] = 16'h0000;
     for (int v = 0; v < 4; v++) begin
-      for (int a = 0; a <= 16; a++) begin
+      for (int a = 0; a <= REG_LAST; a++) begin
         if (a == REG_CONTROL || a == REG_REPLAY_LENGTH && values[v] == 16'h0) continue;
         reg_write(7'(a), values[v]);
       end
-      for (int a = 0; a <= 16; a++) begin
+      for (int a = 0; a <= REG_LAST; a++) begin
         if (a == REG_STATUS) continue;
         reg_check(7'(a), $sformatf("after writing 0x%04h", values[v]));
       end
@@ -1330,7 +1405,7 @@ module crx_tb;
     reg_check(REG_PATTERN_LO, "after aborted writes");
     u_spi.frame(1'b1, REG_PATTERN_LO, 16'h0000, data, 12);
     reg_write(REG_MERGE_WINDOW, 16'd1);
-    for (int a = 0; a <= 16; a++) begin
+    for (int a = 0; a <= REG_LAST; a++) begin
       reg_check(7'(a), "after aborted frames");
     end
 
@@ -1348,9 +1423,12 @@ module crx_tb;
     reg_read(REG_ID, data);
     reg_write(REG_PATTERN_LO, 16'h2468);
     #(3000.0);
-    for (int a = 0; a <= 16; a++) begin
+    for (int a = 0; a <= REG_LAST; a++) begin
       reg_check(7'(a), "after back-to-back frames");
     end
+
+    mask_registers();
+    mask_silent();
 
     // counters under traffic
     expect_from_flags();
@@ -1477,6 +1555,9 @@ module crx_tb;
     // of the next lane
     run_case("tune", 64);
     run_case("alias", 64);
+
+    // masks before capture and in mid-traffic
+    run_mask_case();
   endtask
 
   // idle: capture disabled, clocks and ADC data running
@@ -1991,8 +2072,8 @@ module crx_tb;
     // spi_cs_n cuts a frame, the next frame follows at once
     u_spi.frame(1'b0, REG_PATTERN_LO, 16'hDEAD, data, 20);
     reg_check(REG_PATTERN_LO, "after a frame cut by spi_cs_n");
-    for (int a = 0; a <= 16; a++) begin
-      if (a != REG_STATUS && !(a >= REG_DETECT_COUNT && a <= REG_ABORT_COUNT)) begin
+    for (int a = 0; a <= REG_LAST; a++) begin
+      if (a != REG_STATUS && !is_counter(a)) begin
         reg_check(7'(a), "after a frame cut by spi_cs_n");
       end
     end
@@ -2027,6 +2108,7 @@ module crx_tb;
 `include "tb/crx_tb_ring_limits.svh"
 `include "tb/crx_tb_nyquist.svh"
 `include "tb/crx_tb_test_capture.svh"
+`include "tb/crx_tb_mask.svh"
 
   // Each run starts from an initial block of its own. The simulator then compiles the runs as
   // separate routines, which takes minutes instead of most of an hour for one routine of all runs.
