@@ -103,6 +103,7 @@ module tb_arb;
     .capture_enable (capture_enable),
     .merge_window   (merge_window),
     .replay_length  (replay_length),
+    .bin_mask       (48'd0),
     .written_index0 (written_index0),
     .written_index1 (written_index1),
     .written_index2 (written_index2),
@@ -122,6 +123,7 @@ module tb_arb;
     .drop_old_inc   (increment[3]),
     .replay_inc     (increment[4]),
     .abort_inc      (increment[5]),
+    .mask_inc       (),
     .drain_idle     (drain_idle)
   );
 

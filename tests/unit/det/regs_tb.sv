@@ -24,6 +24,8 @@ module regs_tb;
   logic [4:0]  sync_threshold;
   logic [2:0]  merge_window;
   logic [15:0] replay_length;
+  logic [47:0] bin_mask;
+  logic [2:0]  mask_inc = '0;
 
   logic        capture_active = 1'b0;
   logic        draining = 1'b0;
@@ -48,6 +50,7 @@ module regs_tb;
     .sync_threshold (sync_threshold),
     .merge_window   (merge_window),
     .replay_length  (replay_length),
+    .bin_mask       (bin_mask),
     .capture_active (capture_active),
     .draining       (draining),
     .lane_alive     (lane_alive),
@@ -57,7 +60,8 @@ module regs_tb;
     .drop_full_inc  (increment[2]),
     .drop_old_inc   (increment[3]),
     .replay_inc     (increment[4]),
-    .abort_inc      (increment[5])
+    .abort_inc      (increment[5]),
+    .mask_inc       (mask_inc)
   );
 
   int errors = 0;
@@ -164,6 +168,32 @@ module regs_tb;
     expect_value("reset sync_threshold", sync_threshold, 22);
     expect_value("reset merge_window", merge_window, 4);
     expect_value("reset replay_length", replay_length, 1024);
+    expect_value("reset bin_mask", bin_mask[31:0], 32'h0);
+    expect_value("reset bin_mask", {16'h0, bin_mask[47:32]}, 32'h0);
+
+    // bin mask and its counter
+    write_read(CRX_REG_BIN_MASK_0, 16'h8001, 16'h8001);
+    write_read(CRX_REG_BIN_MASK_1, 16'h00F0, 16'h00F0);
+    write_read(CRX_REG_BIN_MASK_2, 16'hA55A, 16'hA55A);
+    expect_value("bin_mask", bin_mask[31:0], 32'h00F0_8001);
+    expect_value("bin_mask", {16'h0, bin_mask[47:32]}, 32'h0000_A55A);
+    @(negedge clk);
+    mask_inc = 3'd2;
+    @(negedge clk);
+    mask_inc = 3'd1;
+    @(negedge clk);
+    mask_inc = 3'd0;
+    read_expect(CRX_REG_MASK_COUNT, 16'd3);
+    write_read(CRX_REG_MASK_COUNT, 16'hFFFE, 16'hFFFE);
+    @(negedge clk);
+    mask_inc = 3'd3;
+    @(negedge clk);
+    mask_inc = 3'd0;
+    read_expect(CRX_REG_MASK_COUNT, 16'hFFFF);
+    write_reg(CRX_REG_MASK_COUNT, 16'h0000);
+    for (int m = 0; m < 3; m++) begin
+      write_reg(CRX_REG_BIN_MASK_0 + 7'(m), 16'h0000);
+    end
 
     // control
     write_read(CRX_REG_CONTROL, 16'hFFFF, 16'h001F);
@@ -203,7 +233,7 @@ module regs_tb;
     write_read(CRX_REG_ID, 16'h0000, CRX_ID);
     write_read(CRX_REG_STATUS, 16'hFFFF, 16'h0000);
     write_read(CRX_REG_OVERFLOW_CLEAR, 16'hFFFF, 16'h0000);
-    for (int a = 16; a < 128; a++) begin
+    for (int a = 20; a < 128; a++) begin
       write_read(7'(a), 16'hFFFF, 16'h0000);
     end
     read_expect(CRX_REG_CONTROL, 16'h0010);
