@@ -93,7 +93,8 @@
       "+test=host",
       "+test=test_mode",
       "+test=lane_clear",
-      "+test=lane_stops"
+      "+test=lane_stops",
+      "+test=staggered"
     ],
     "timescale": "1ns/1ps"
   },

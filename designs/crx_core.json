@@ -74,7 +74,8 @@
       "+test=host",
       "+test=test_mode",
       "+test=lane_clear",
-      "+test=lane_stops"
+      "+test=lane_stops",
+      "+test=staggered"
     ],
     "timescale": "1ns/1ps"
   },

@@ -83,9 +83,9 @@ module crx_tb;
     .scan_out(scan_out)
   );
 
-  crx_tb_adc u_adc0 (.adc_clk(adc_clk0), .adc_d(adc_d0));
-  crx_tb_adc u_adc1 (.adc_clk(adc_clk1), .adc_d(adc_d1));
-  crx_tb_adc u_adc2 (.adc_clk(adc_clk2), .adc_d(adc_d2));
+  crx_tb_adc #(.MAX_SAMPLES(40960)) u_adc0 (.adc_clk(adc_clk0), .adc_d(adc_d0));
+  crx_tb_adc #(.MAX_SAMPLES(40960)) u_adc1 (.adc_clk(adc_clk1), .adc_d(adc_d1));
+  crx_tb_adc #(.MAX_SAMPLES(40960)) u_adc2 (.adc_clk(adc_clk2), .adc_d(adc_d2));
 
   crx_tb_spi u_spi (
     .spi_clk(spi_clk),
@@ -2109,6 +2109,7 @@ module crx_tb;
 `include "tb/crx_tb_nyquist.svh"
 `include "tb/crx_tb_test_capture.svh"
 `include "tb/crx_tb_mask.svh"
+`include "tb/crx_tb_stagger.svh"
 
   // Each run starts from an initial block of its own. The simulator then compiles the runs as
   // separate routines, which takes minutes instead of most of an hour for one routine of all runs.
@@ -2244,6 +2245,14 @@ module crx_tb;
   end
 
   initial begin
+    wait (run_started);
+    if (test_name == "staggered") begin
+      run_staggered();
+      run_ended = 1'b1;
+    end
+  end
+
+  initial begin
     $timeformat(-9, 1, "", 0);
     rst_n = 1'b1;
     test_mode = 1'b0;
@@ -2278,7 +2287,8 @@ module crx_tb;
     note($sformatf("run %s, core_clk period %0.3f ns", test_name, period_ns));
     if (test_name inside {"spi", "host", "channelizer", "idle", "workload",
                           "merge", "ring", "resets", "adc_margin", "test_mode",
-                          "lane_clear", "twin_lanes", "adc_pause", "entries", "stop_lengths", "lane_stops"}) begin
+                          "lane_clear", "twin_lanes", "adc_pause", "entries", "stop_lengths", "lane_stops",
+                          "staggered"}) begin
       run_started = 1'b1;
       wait (run_ended);
     end else begin

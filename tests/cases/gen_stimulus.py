@@ -518,7 +518,43 @@ def cases():
             edge = 1.0 if (n + lane) % 4 == 3 else 0.0
             periodic.append(Packet(centre(lane, k) + edge, 2.0 + 10.0 * lane + 30.0 * n, 30.0))
     result.append(Case("resets", 300.0, periodic, seed=51))
+    result.append(staggered_case())
     return result
+
+
+STAGGER_SPACING = 4400
+STAGGER_RANDOM = 7
+STAGGER_SPREAD = 300
+
+
+def staggered_case():
+    """Arrangements of four packets, one every STAGGER_SPACING samples.
+
+    The first places bins 3, 22, 41 and 12 with sync words 80 samples apart. The others take four
+    bins at random from 2 to 13 of the lanes, apart enough not to merge, with sync words at random
+    within STAGGER_SPREAD samples. Bin samples cover the first arrangement.
+    """
+    rng = np.random.default_rng(2024)
+    arrangements = [[(3, 0), (22, 80), (41, 160), (12, 240)]]
+    while len(arrangements) < 1 + STAGGER_RANDOM:
+        chosen = []
+        while len(chosen) < 4:
+            lane = int(rng.integers(0, LANES))
+            candidate = 16 * lane + int(rng.integers(2, 14))
+            probe = Packet(centre(lane, candidate % 16), 0.0)
+            if all(not neighbour(a, b) for other in chosen
+                   for a in probe.bins() for b in Packet(centre(other // 16, other % 16), 0.0).bins()):
+                chosen.append(candidate)
+        offsets = [int(value) for value in rng.integers(0, STAGGER_SPREAD, 4)]
+        arrangements.append(list(zip(chosen, offsets)))
+    packets = []
+    for number, arrangement in enumerate(arrangements):
+        base = 400 + STAGGER_SPACING * number
+        for bin_index, offset in arrangement:
+            lane, k = divmod(bin_index, 16)
+            packets.append(Packet(centre(lane, k), (base + offset) / RATE_MHZ, 60.0))
+    duration = (400 + STAGGER_SPACING * len(arrangements)) / RATE_MHZ
+    return Case("stagger", duration, packets, bins_lanes=(0, 1, 2), bins_frames=200, seed=111)
 
 
 def main():
