@@ -75,7 +75,8 @@
       "+test=test_mode",
       "+test=lane_clear",
       "+test=lane_stops",
-      "+test=staggered"
+      "+test=staggered",
+      "+test=sync_start"
     ],
     "timescale": "1ns/1ps"
   },

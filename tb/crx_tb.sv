@@ -134,6 +134,9 @@ module crx_tb;
   int align_live [3];
   int align_index [3];
 
+  // first records checked against their packet's sync word
+  bit sync_watch = 1'b0;
+
   task automatic fail(input string message);
     errors++;
     if (error_prints < 40) begin
@@ -1032,6 +1035,9 @@ module crx_tb;
 
     if (count > 0) begin
       check_samples(lane, k, start, live, count);
+    end
+    if (first && !aborted && sync_watch && s_packet[slot] >= 0) begin
+      sync_start_check(slot, lane, start, live);
     end
     s_sent[slot] += count;
     s_next[slot] = modulo(start + count, 128);
@@ -2110,6 +2116,7 @@ module crx_tb;
 `include "tb/crx_tb_test_capture.svh"
 `include "tb/crx_tb_mask.svh"
 `include "tb/crx_tb_stagger.svh"
+`include "tb/crx_tb_sync_start.svh"
 
   // Each run starts from an initial block of its own. The simulator then compiles the runs as
   // separate routines, which takes minutes instead of most of an hour for one routine of all runs.
@@ -2253,6 +2260,14 @@ module crx_tb;
   end
 
   initial begin
+    wait (run_started);
+    if (test_name == "sync_start") begin
+      run_sync_start();
+      run_ended = 1'b1;
+    end
+  end
+
+  initial begin
     $timeformat(-9, 1, "", 0);
     rst_n = 1'b1;
     test_mode = 1'b0;
@@ -2288,7 +2303,7 @@ module crx_tb;
     if (test_name inside {"spi", "host", "channelizer", "idle", "workload",
                           "merge", "ring", "resets", "adc_margin", "test_mode",
                           "lane_clear", "twin_lanes", "adc_pause", "entries", "stop_lengths", "lane_stops",
-                          "staggered"}) begin
+                          "staggered", "sync_start"}) begin
       run_started = 1'b1;
       wait (run_ended);
     end else begin

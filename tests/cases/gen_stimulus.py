@@ -519,6 +519,11 @@ def cases():
             periodic.append(Packet(centre(lane, k) + edge, 2.0 + 10.0 * lane + 30.0 * n, 30.0))
     result.append(Case("resets", 300.0, periodic, seed=51))
     result.append(staggered_case())
+
+    # one packet a lane, 300 samples apart, so that the replays of 100 samples follow one another. The
+    # payload keeps the level up after the sync word, so that a later detection can win on magnitude.
+    syncs = [Packet(centre(lane, k), (64 + 300 * lane) / RATE_MHZ) for lane, k in enumerate((2, 13, 7))]
+    result.append(Case("syncs", 84.0, syncs, bins_lanes=(0, 1, 2), bins_frames=200, seed=121))
     return result
 
 
