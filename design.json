@@ -95,7 +95,8 @@
       "+test=lane_clear",
       "+test=lane_stops",
       "+test=staggered",
-      "+test=sync_start"
+      "+test=sync_start",
+      "+test=reset_live"
     ],
     "timescale": "1ns/1ps"
   },

@@ -134,6 +134,11 @@ module crx_tb;
   int align_live [3];
   int align_index [3];
 
+  // lanes reset by a run whose aborted records are checked against the new time base, and those
+  // still held in reset
+  bit reset_watch [3];
+  bit reset_held [3];
+
   // first records checked against their packet's sync word
   bit sync_watch = 1'b0;
 
@@ -497,6 +502,8 @@ module crx_tb;
     mask_held = '0;
     for (int lane = 0; lane < 3; lane++) begin
       align_valid[lane] = 1'b0;
+      reset_watch[lane] = 1'b0;
+      reset_held[lane] = 1'b0;
     end
   endtask
 
@@ -898,6 +905,9 @@ module crx_tb;
     end
     index = rx_index[lane];
     age = modulo(live - start, 128);
+    if (aborted && reset_watch[lane]) begin
+      reset_live_check(slot, lane, live);
+    end
 
     // live index follows the lane's frames. A record is read up to one record ahead of its header.
     if (lane_live_valid[lane] && !aborted) begin
@@ -911,6 +921,9 @@ module crx_tb;
                          lane, modulo(live - lane_last_live[lane], 128), frames));
         end
       end
+    end
+    if (!aborted && first && !reset_held[lane]) begin
+      reset_watch[lane] = 1'b0;
     end
     if (!aborted && epoch_pending[lane]) begin
       epoch_pending[lane] = 1'b0;
@@ -2095,11 +2108,14 @@ module crx_tb;
     lanes = 3'(1 << lane);
     wait_in_flight(lanes, from_us, $sformatf("lane %0d reset", lane));
     event_begin(lanes, EVENT_LANE, $sformatf("lane %0d reset", lane));
+    reset_watch[lane] = 1'b1;
+    reset_held[lane] = 1'b1;
     control(1'b1, 1'b0, lanes);
     event_effect(lanes, EVENT_LANE);
     #(1000.0);
     control(1'b1, 1'b0, 3'b000);
     event_release(lanes);
+    reset_held[lane] = 1'b0;
     reg_check(REG_CONTROL, "in the first frame after the lane reset");
     event_end(lanes, EVENT_LANE, $sformatf("lane %0d reset", lane));
     align_valid[lane] = 1'b0;
@@ -2117,6 +2133,7 @@ module crx_tb;
 `include "tb/crx_tb_mask.svh"
 `include "tb/crx_tb_stagger.svh"
 `include "tb/crx_tb_sync_start.svh"
+`include "tb/crx_tb_reset_live.svh"
 
   // Each run starts from an initial block of its own. The simulator then compiles the runs as
   // separate routines, which takes minutes instead of most of an hour for one routine of all runs.
@@ -2268,6 +2285,14 @@ module crx_tb;
   end
 
   initial begin
+    wait (run_started);
+    if (test_name == "reset_live") begin
+      run_reset_live();
+      run_ended = 1'b1;
+    end
+  end
+
+  initial begin
     $timeformat(-9, 1, "", 0);
     rst_n = 1'b1;
     test_mode = 1'b0;
@@ -2303,7 +2328,7 @@ module crx_tb;
     if (test_name inside {"spi", "host", "channelizer", "idle", "workload",
                           "merge", "ring", "resets", "adc_margin", "test_mode",
                           "lane_clear", "twin_lanes", "adc_pause", "entries", "stop_lengths", "lane_stops",
-                          "staggered", "sync_start"}) begin
+                          "staggered", "sync_start", "reset_live"}) begin
       run_started = 1'b1;
       wait (run_ended);
     end else begin

@@ -6,7 +6,8 @@ root="$(cd "$(dirname "$0")/.." && pwd)"
 build="$root/build/tb"
 threads="${THREADS:-2}"
 kit="${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref"
-runs=(workload idle channelizer merge ring resets spi adc_margin host test_mode lane_clear lane_stops staggered sync_start)
+runs=(workload idle channelizer merge ring resets spi adc_margin host test_mode lane_clear lane_stops staggered sync_start
+  reset_live)
 if [ "$#" -gt 0 ]; then
   runs=("$@")
 fi

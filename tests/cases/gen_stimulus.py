@@ -524,6 +524,10 @@ def cases():
     # payload keeps the level up after the sync word, so that a later detection can win on magnitude.
     syncs = [Packet(centre(lane, k), (64 + 300 * lane) / RATE_MHZ) for lane, k in enumerate((2, 13, 7))]
     result.append(Case("syncs", 84.0, syncs, bins_lanes=(0, 1, 2), bins_frames=200, seed=121))
+
+    # one packet a lane in bin 12, 80 us apart, each replayed long enough to be cut by a lane reset
+    live = [Packet(centre(lane, 12), 2.0 + 80.0 * lane) for lane in range(LANES)]
+    result.append(Case("live", 240.0, live, seed=131))
     return result
 
 
