@@ -628,8 +628,8 @@ resource, and states where the order is free.
        the order of the requests.
    * - Several replay slots eligible for the port
      - The framer sends one whole record at a time, for the slot with a
-       pending abort first (the lowest slot among them), then the oldest
-       next sample, then the lower slot.
+       pending abort first (the lowest slot among them), then the highest
+       credit, then the oldest next sample, then the lower slot.
    * - Several waiting entries and one free slot
      - The oldest entry is granted first, the lower entry on a tie, to the
        lowest free slot.

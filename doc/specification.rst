@@ -237,11 +237,11 @@ lane, for SYNC_LENGTH = 24 and MERGE_WINDOW = 4.
 
    * - item
      - age (frames)
-   * - sync start when the detection is made, 4 x SYNC_LENGTH - 2
-     - 94
+   * - sync start when the detection is made, 4 x SYNC_LENGTH + 1
+     - 97
    * - sync start when the entry closes and waits, MERGE_WINDOW + 1 frames
        later
-     - about 100
+     - about 103
    * - latest grant, the waiting-entry limit (a frame that ends in the
        cycle of the grant counted)
      - 118
@@ -268,12 +268,12 @@ ever carries an overwritten sample.
 When several replays are granted within one record time of each other, each
 first record also waits for the first records of the older ones, which take
 66 words (7.8 frames) each. Four packets whose sync starts lie within a frame
-of each other at SYNC_LENGTH = 24 are detected at an age of 94 to 95 and
-close at about 100. Their first records follow about 7.8 frames apart, and
-the fourth is read with a lag of about 121 frames, which is safe while the
+of each other at SYNC_LENGTH = 24 are detected at an age of 97 to 98 and
+close at about 103. Their first records follow about 7.8 frames apart, and
+the fourth is read with a lag of about 124 frames, which is safe while the
 port is idle. The arbiter unit test puts the limit at a detection age of 100
 frames, where the fourth first record lags 126 frames. If a record of
-another replay is already on the port, the fourth moves to about 129 and
+another replay is already on the port, the fourth moves to about 132 and
 ends with a record that carries both the first and the aborted mark. Each
 symbol less in SYNC_LENGTH gives four frames, and at SYNC_LENGTH = 22 or less
 four such packets replay even behind a record already on the port
@@ -993,12 +993,19 @@ sync starts within a frame or two of each other. The arbiter joins them.
 A detection carries its global bin, its score, the edge flag, its magnitude
 and its sync start. The magnitude is ``|I| + |Q|`` of the detecting sample,
 limited to 255, and breaks ties between equal scores. The sync start is the
-ring frame index of the oldest sample of the pattern. The newest decision uses
-frames n and n - 2 and the oldest frames n - 4(SYNC_LENGTH - 1) and two before
-that. The sync start is therefore (n - 4 x SYNC_LENGTH + 2) mod 128. With
-SYNC_LENGTH = 24 the sync start is 94 frames old when the detection is made.
-Because each counted decision needed two samples accepted since the reset, no
-sync start lies before the first frame written after a reset.
+ring frame index of the first frame that holds the start of the pattern. The
+newest decision uses frames n and n - 2 and the oldest frames
+n - 4(SYNC_LENGTH - 1) and two before that. Frame j stands for the signal
+about 8j + 8 x TAPS samples into the lane, and the detecting phase can sample
+each symbol anywhere from its first sample to 23 samples into it. The sync
+start is therefore three frames before the older frame of the oldest
+decision, (n - 4 x SYNC_LENGTH - 1) mod 128, which stands 1 to 31 samples
+before the first sample of the sync word. With SYNC_LENGTH = 24 the sync start
+is 97 frames old when the detection is made. A history that holds exactly
+SYNC_LENGTH decisions since its reset gives (n - 4 x SYNC_LENGTH + 2) mod 128
+instead, the oldest frame that it has seen. Because each counted decision
+needed two samples accepted since the reset, no sync start lies before the
+first frame written after a reset.
 
 A zero sample gives the decision 0, and a silent lane makes all decisions 0.
 The sync pattern therefore resets to the mixed word 24'h89BED6, which has 10
@@ -1044,7 +1051,9 @@ The ring keeps a write index per lane, which is the frame index plus one of
 the last frame whose second word has been written. It changes, with a
 one-cycle frame_written pulse, three cycles after the beat with chan_k = 7,
 and the frame can be read from that cycle on. The index counts frames since
-the lane reset or the datapath reset and wraps at 128. The age of a frame
+the lane reset or the datapath reset and wraps at 128. While a lane reset is
+held the lane's write index is 0 from the next cycle on, and a frame of the
+lane that completes in that time gives no frame_written pulse. The age of a frame
 index f in lane L is (write index of L - f) mod 128. All window and
 overwrite rule uses ages, each in its own lane, and never compares raw
 indices across lanes, because the lanes keep separate time bases.
@@ -1236,7 +1245,7 @@ Replay slots
 ============
 
 A slot takes the entry's bin, sync start and edge flag at the grant. It starts
-with a credit of 64 samples, with REPLAY_LENGTH samples remaining (0 counts as
+with a credit of 128 samples, with REPLAY_LENGTH samples remaining (0 counts as
 1), and with its next sample at the sync start. From its first record on, at
 each frame of its lane the slot earns two samples of credit if at least two
 samples are available to it (the age of its next sample is at least 2, the new
@@ -1244,17 +1253,18 @@ frame included), and one otherwise. On every sixteenth frame of the lane
 (write index mod 16 = 0) a slot whose next sample is at least 3 frames old
 earns three. A replay that is behind therefore earns 2.0625 samples per frame,
 a little above twice real time, so that the spare 3% of the port absorbs the
-rounding of records to whole frames. A slot earns nothing while it waits for
-its first record, so that replays granted together stay as far apart as their
-first records and do not all fall due in the same frame. The credit is capped
-at 128. If a record is taken and a frame arrives in the same cycle, the credit
+rounding of records to whole frames. The credit is capped at 128, so it stays
+at the cap until the first record. If a record is taken and a frame arrives in the same cycle, the credit
 first loses the record and then earns, and the cap is applied last. In the
 cycle in which the first record is taken nothing is earned yet.
 
 The record length is L = min(64, credit, available, remaining), where
 available is the age of the next sample and remaining the number of samples
 left. The slot is eligible when L is 64, when L equals the remaining samples,
-or when an abort is pending. An abort becomes pending when the slot's lane
+or when an abort is pending. A new slot is also catching up until it has sent
+its backlog. While catching up it is eligible whenever its credit is at least
+64 and L is at least 1, so that it sends all the samples available, up to
+64, and a record of fewer than 64 samples ends the catching up. An abort becomes pending when the slot's lane
 stops, when capture is off, or when the age of the next sample, registered a
 cycle earlier, reaches 127 (the read guard), and it stays pending until the
 aborted record is sent. A slot whose last record has already been taken ends
@@ -1265,23 +1275,29 @@ sample on by L and takes L from the credit and from the remaining samples. The
 slot ends with the record that brings the remaining samples to 0 or with an
 aborted record.
 
-The slot's view for the framer (eligibility, L, last, abort, age) is
+The slot's view for the framer (eligibility, L, last, abort, age, credit) is
 registered and lags its state by one to two cycles. A slot becomes eligible
 four cycles after the grant was decided at the earliest, and not in the two
 cycles after a record was taken from it.
 
-While the port can carry the load, a replay sends its first record at once,
-then a record of 64 samples about every 31 frames while it is behind (a little
-above twice real time), and once it has caught up a record of 64 samples
-whenever 64 samples are available (real time, with a lag of 64 to 127 frames).
+While the port can carry the load, a replay sends its first record at once and
+the rest of its backlog in its second record, both from the starting credit.
+It has then caught up and sends a record of 64 samples whenever 64 samples are
+available (real time, with a lag of 64 to 127 frames). A second record that
+still finds 64 samples, because it waited for the records of other replays,
+is followed by a record of 64 samples about every 31 frames (a little above
+twice real time) until a shorter record ends the catching up.
 
 Framer
 ======
 
 The framer sends one record at a time. When idle it selects among the eligible
 slots those with a pending abort first (the lowest slot among them), then the
-one whose next sample is oldest (largest age), then the lower slot. It takes
-that slot's record in the next cycle. It then issues the two header words and
+one with the highest credit, then the one whose next sample is oldest (largest
+age), then the lower slot. It takes that slot's record in the next cycle. A
+new replay holds the full credit, so its first record goes ahead of the
+records of replays that are catching up, and replays that catch up together
+take their turns in the order of their previous records. It then issues the two header words and
 the L ring reads, one per cycle, while at most 8 words are issued and not yet
 moved to the port. The header words pass a delay of four cycles equal to the
 ring read latency, which keeps the words in order. Words leave through an
@@ -1304,8 +1320,9 @@ index of the first sample and the live index, which is the write index of
 the record's lane when the record was taken. The difference (live index -
 first sample's index) mod 128 is the record's lag behind its lane, between L
 and 127. The first record of a replay carries the first mark, and the record
-that completes REPLAY_LENGTH carries the last mark. A replay of 300 samples,
-for example, sends records of 64, 64, 64, 64 and 44 samples. An aborted
+that completes REPLAY_LENGTH carries the last mark. A replay of 300 samples
+whose first record finds a lag of 105 frames, for example, sends records of 64
+and 48 samples at once, then 64, 64 and 60 samples in real time. An aborted
 record is a header alone with count 0, last 0 and aborted 1, and it can also
 be the first record of a replay. Between records the port sends the idle word
 16'hFFFF, which no header equals because bin 63 never occurs. The bit layout
@@ -1316,11 +1333,17 @@ each replay it is the distance the ring index moves from the first record to
 the record after which the replay lies within half a record (32 frames) of
 the live index, divided by the frames the live index moves between those two
 records. Last records are left out. The distances and frames are summed for
-each slot over a run, and the figure is the lowest slot's. A replay that
-finds the port free runs at 2.0625 samples per frame. It is slower when the
-port is busy at the moment a slot's credit reaches 64, because a slot that
-falls due while the framer still issues another record loses up to one
-record time.
+each slot over a run, and the figure is the lowest slot's. A replay that finds
+the port free sends its second record one record time (66 words, 7.8 frames)
+after its first. With up to four replays the second record of a replay waits
+at most for its own first record and one record of each other slot: a first
+record (full credit), the second record of a replay whose first record came
+earlier (higher credit), or a record in real time, which a slot sends at most
+once in 64 frames. Its second record therefore follows its first by at most
+four record times, 31.1 frames (32.0 with ADC clocks 2.9% fast), and the speed
+is at least 2.0 for any arrangement of four grants. Four replays granted
+together reach it, because the port then sets their pace at about 2.06 samples
+per frame.
 
 Ending a replay early
 ---------------------

@@ -66,12 +66,17 @@ def popcount(value):
     return bin(value).count("1")
 
 
-def sync_start(frame, length):
-    """Frame index of the oldest sample of the pattern, mod 128.
+def sync_start(frame, length, count):
+    """Ring frame index at which the replay of a detection starts, mod 128.
 
     The newest decision takes frames n and n-2, the oldest n-4(L-1) and
-    n-4(L-1)-2, so the pattern starts at n - 4L + 2.
+    n-4(L-1)-2. A phase samples each symbol from its first sample to about
+    three frames into it, so the start is n - 4L + 2 moved back by three
+    frames, n - 4L - 1. A history that holds exactly L decisions since its
+    reset keeps n - 4L + 2, the oldest frame it has seen.
     """
+    if count > length:
+        return (frame - 4 * length - 1) % RING_FRAMES
     return (frame - 4 * length + 2) % RING_FRAMES
 
 
@@ -158,4 +163,4 @@ class DetectPipe:
             return None
         mag = min(abs(i) + abs(q), 255)
         return Detection(global_bin(self.pipe, lane, k), score, edge,
-                         sync_start(frame, self.length), mag)
+                         sync_start(frame, self.length, count), mag)

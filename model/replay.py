@@ -43,7 +43,7 @@ QUEUE_DEPTH = 4
 ENTRIES = 8
 SLOTS = 4
 RECORD_MAX = 64
-CREDIT_START = 64
+CREDIT_START = 128
 CREDIT_CAP = 128
 MATCH_AGE_LIMIT = 120     # an entry matches only while its start age is below this
 WAIT_AGE_LIMIT = 118      # a waiting entry older than this is dropped, never granted
@@ -258,7 +258,7 @@ class Ring:
         beat = self.beat
         return not (beat is not None and (beat[2] & 3) == 3 and beat[0] == bin_index >> 4)
 
-    def step(self, chan, read_request):
+    def step(self, chan, read_request, lane_reset=0):
         beat = self.beat
         collect_lo = list(self.collect_lo)
         collect_hi = list(self.collect_hi)
@@ -283,6 +283,12 @@ class Ring:
             if last:
                 tick[lane] = 1
                 write_index[lane] = (frame + 1) % 128
+        # a lane reset restarts the lane's index at 0, and frames of the old time base still on their
+        # way count no more
+        for lane in range(LANES):
+            if (lane_reset >> lane) & 1:
+                tick[lane] = 0
+                write_index[lane] = 0
         if self.read is not None:
             ring, address, select = self.read
             macro_out[ring] = self.mem[ring][address]
@@ -544,8 +550,10 @@ class Slot:
         self.credit = 0
         self.remaining = 0
         self.first = 0
+        self.catching_up = False
         self.abort_pending = False
         self.age_r = 0
+        self.credit_r = 0
         self.length_r = 0
         self.eligible_r = False
         self.last_r = False
@@ -570,6 +578,7 @@ class Slot:
         credit = self.credit
         remaining = self.remaining
         first = self.first
+        catching_up = self.catching_up
         release = False
         if self.busy and take:
             release = self.abort_r or self.last_r
@@ -578,6 +587,7 @@ class Slot:
                 credit = self.credit - self.length_r
                 remaining = self.remaining - self.length_r
                 first = 0
+                catching_up = self.catching_up and self.length_r == RECORD_MAX
             if release:
                 busy = False
         # credit is earned from the first record on, so replays granted together stay as far apart
@@ -594,9 +604,12 @@ class Slot:
             credit = min(CREDIT_CAP, credit + earned)
         abort_pending = busy and abort_now
 
+        # until its backlog is sent a replay also sends a shorter record whenever its credit allows
+        catch_up = self.catching_up and self.credit >= RECORD_MAX and length_now > 0
         eligible = self.busy and not take and not self.take_q and (abort_now or length_now == RECORD_MAX
-                                               or (length_now == self.remaining and length_now > 0))
+                                               or (length_now == self.remaining and length_now > 0) or catch_up)
         self.age_r = age_now
+        self.credit_r = self.credit
         self.length_r = length_now
         self.last_r = length_now == self.remaining
         self.abort_r = abort_now
@@ -614,6 +627,7 @@ class Slot:
             credit = CREDIT_START
             remaining = grant.length or 1
             first = 1
+            catching_up = True
             abort_pending = lane_off[grant.bin >> 4]
             self.age_r = 0
         self.busy = busy
@@ -621,6 +635,7 @@ class Slot:
         self.credit = credit
         self.remaining = remaining
         self.first = first
+        self.catching_up = catching_up
         self.abort_pending = abort_pending
 
 
@@ -649,8 +664,9 @@ class Framer:
 
     @staticmethod
     def key(slot):
-        """Aborted records first, lowest slot among them; then the oldest next sample."""
-        return (slot.abort_r, 0 if slot.abort_r else slot.age_r)
+        """Aborted records first, lowest slot among them; then the highest credit, then the oldest
+        next sample."""
+        return (slot.abort_r, 0 if slot.abort_r else slot.credit_r, 0 if slot.abort_r else slot.age_r)
 
     def select(self, slots):
         best = None
@@ -782,7 +798,7 @@ class ReplayModel:
             self.events.append((self.cycle, arbiter.last_event))
             if arbiter.last_event[0] == "new":
                 self.entries_seen.add(arbiter.entries[arbiter.last_event[1]].bin)
-        ring.step(inputs.chan, read_request)
+        ring.step(inputs.chan, read_request, inputs.lane_reset)
         self.drain_idle = drain_idle
         self.cycle += 1
         return out

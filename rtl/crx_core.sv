@@ -323,6 +323,7 @@ module crx_core
     .chan_k(chan_k),
     .chan_lo(chan_lo),
     .chan_hi(chan_hi),
+    .lane_reset(lane_reset_q),
     .ring_rd_req(ring_rd_req),
     .ring_rd_ready(ring_rd_ready),
     .ring_rd_bin(ring_rd_bin),

@@ -292,6 +292,13 @@ module crx_detect #(
   assign history_next = {state_rd[HISTORY_BITS-2:0], decision};
   assign count_next = (state_rd[28:24] == COUNT_MAX) ? COUNT_MAX : state_rd[28:24] + 5'd1;
   assign s3_kill = lane_hold[s3_bin[4:3]];
+
+  // the detecting phase may sample a symbol up to three frames after it begins, so the sync start
+  // moves three frames back; a history that holds only SYNC_LENGTH decisions since its reset keeps
+  // the later start, which is never before the first frame written after the reset
+  logic early_start;
+
+  assign early_start = state_rd[28:24] >= length_q;
   assign sample_write = s3_valid && s3_decide && !s3_kill;
   assign clear_write = clear_busy || (lane_active && !sample_write);
 
@@ -319,7 +326,7 @@ module crx_detect #(
       state_wr_data <= '0;
     end
     s4_bin <= s3_bin;
-    s4_start <= s3_start;
+    s4_start <= early_start ? s3_start - 7'd3 : s3_start;
     s4_mag <= s3_mag;
   end
 

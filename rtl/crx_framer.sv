@@ -10,6 +10,7 @@ module crx_framer
   input  logic [3:0]       slot_first,
   input  logic [3:0]       slot_edge,
   input  logic [3:0][6:0]  slot_age,
+  input  logic [3:0][7:0]  slot_credit,
   input  logic [3:0][6:0]  slot_length,
   input  logic [3:0][5:0]  slot_bin,
   input  logic [3:0][6:0]  slot_next,
@@ -59,15 +60,17 @@ module crx_framer
   assign space = reserved < 4'(DEPTH);
   assign move = tx_phase && out_valid;
 
-  // record selection: aborted records first, then the oldest next sample, then the lowest slot
+  // record selection: aborted records first, then the highest credit, then the oldest next sample,
+  // then the lowest slot; a new replay starts with the full credit, and replays that catch up
+  // together take their turns in the order of their last records
   logic       candidate;
   logic [1:0] candidate_slot;
   logic [3:0] wins;
-  logic [7:0] key [4];
+  logic [15:0] key [4];
 
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
-      key[slot] = {slot_abort[slot], slot_abort[slot] ? 7'd0 : slot_age[slot]};
+      key[slot] = {slot_abort[slot], slot_abort[slot] ? 15'd0 : {slot_credit[slot], slot_age[slot]}};
     end
     for (int slot = 0; slot < 4; slot++) begin
       wins[slot] = slot_eligible[slot];

@@ -65,6 +65,7 @@ module crx_playback (
   logic [3:0]       slot_first;
   logic [3:0]       slot_edge;
   logic [3:0][6:0]  slot_age;
+  logic [3:0][7:0]  slot_credit;
   logic [3:0][6:0]  slot_length;
   logic [3:0][5:0]  slot_bin;
   logic [3:0][6:0]  slot_next;
@@ -142,6 +143,7 @@ module crx_playback (
     .first          (slot_first[0]),
     .edge_channel   (slot_edge[0]),
     .age            (slot_age[0]),
+    .credit_view    (slot_credit[0]),
     .length         (slot_length[0]),
     .bin            (slot_bin[0]),
     .next           (slot_next[0]),
@@ -171,6 +173,7 @@ module crx_playback (
     .first          (slot_first[1]),
     .edge_channel   (slot_edge[1]),
     .age            (slot_age[1]),
+    .credit_view    (slot_credit[1]),
     .length         (slot_length[1]),
     .bin            (slot_bin[1]),
     .next           (slot_next[1]),
@@ -200,6 +203,7 @@ module crx_playback (
     .first          (slot_first[2]),
     .edge_channel   (slot_edge[2]),
     .age            (slot_age[2]),
+    .credit_view    (slot_credit[2]),
     .length         (slot_length[2]),
     .bin            (slot_bin[2]),
     .next           (slot_next[2]),
@@ -229,6 +233,7 @@ module crx_playback (
     .first          (slot_first[3]),
     .edge_channel   (slot_edge[3]),
     .age            (slot_age[3]),
+    .credit_view    (slot_credit[3]),
     .length         (slot_length[3]),
     .bin            (slot_bin[3]),
     .next           (slot_next[3]),
@@ -245,6 +250,7 @@ module crx_playback (
     .slot_first     (slot_first),
     .slot_edge      (slot_edge),
     .slot_age       (slot_age),
+    .slot_credit    (slot_credit),
     .slot_length    (slot_length),
     .slot_bin       (slot_bin),
     .slot_next      (slot_next),

@@ -24,6 +24,7 @@ module crx_replay (
   output logic        first,
   output logic        edge_channel,
   output logic [6:0]  age,
+  output logic [7:0]  credit_view,
   output logic [6:0]  length,
   output logic [5:0]  bin,
   output logic [6:0]  next,
@@ -31,7 +32,7 @@ module crx_replay (
   output logic [2:0]  release_index
 );
 
-  localparam logic [7:0] CREDIT_START = 8'd64;
+  localparam logic [7:0] CREDIT_START = 8'd128;
   localparam logic [7:0] CREDIT_CAP = 8'd128;
   localparam logic [6:0] OVERRUN_AGE = 7'd127;
 
@@ -39,6 +40,7 @@ module crx_replay (
   logic [7:0]  credit;
   logic [15:0] remaining;
   logic        abort_pending;
+  logic        catching_up;
 
   // age of the next sample in its own lane
   logic [6:0] lane_index;
@@ -85,6 +87,13 @@ module crx_replay (
   assign full_record = credit >= 8'd64 && age >= 7'd64 && remaining >= 16'd64;
   assign last_now = remaining <= 16'd64 && {1'b0, remaining[6:0]} <= credit && remaining[6:0] <= age;
 
+  // until its backlog is sent a replay also sends a shorter record whenever its credit allows, so
+  // that it catches up within two records even when the port is busy at the moment a full record
+  // would fall due
+  logic catch_up_record;
+
+  assign catch_up_record = catching_up && credit >= 8'd64 && age != 7'd0 && remaining != 16'd0;
+
   // the registered age still shows the sample before a take, so the overrun test waits
   assign abort_now = abort_pending || lane_stopped || (age >= OVERRUN_AGE && !take && !take_q);
 
@@ -126,6 +135,7 @@ module crx_replay (
       credit <= 8'd0;
       remaining <= 16'd0;
       first <= 1'b0;
+      catching_up <= 1'b0;
       abort_pending <= 1'b0;
     end else if (!busy) begin
       if (grant) begin
@@ -137,6 +147,7 @@ module crx_replay (
         credit <= CREDIT_START;
         remaining <= grant_length == 16'd0 ? 16'd1 : grant_length;
         first <= 1'b1;
+        catching_up <= 1'b1;
         abort_pending <= stopped[grant_bin[5:4]];
       end
     end else begin
@@ -144,6 +155,7 @@ module crx_replay (
         next <= next_taken;
         remaining <= remaining_taken;
         first <= 1'b0;
+        catching_up <= catching_up && length == 7'd64;
       end
       credit <= spend ? credit_taken_capped : credit_kept_capped;
       busy <= !finish;
@@ -158,16 +170,18 @@ module crx_replay (
       aborting <= 1'b0;
       last <= 1'b0;
       age <= 7'd0;
+      credit_view <= 8'd0;
       length <= 7'd0;
       take_q <= 1'b0;
       release_entry <= 1'b0;
       release_index <= 3'd0;
     end else begin
       eligible <= busy && !take && !take_q
-                  && (abort_now || full_record || (last_now && remaining != 16'd0));
+                  && (abort_now || full_record || (last_now && remaining != 16'd0) || catch_up_record);
       aborting <= abort_now;
       last <= last_now;
       age <= (!busy && grant) ? 7'd0 : age_now;
+      credit_view <= credit;
       length <= length_now;
       take_q <= take;
       release_entry <= finish;

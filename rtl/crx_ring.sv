@@ -8,6 +8,7 @@ module crx_ring (
   input  logic [2:0]  chan_k,
   input  logic [15:0] chan_lo,
   input  logic [15:0] chan_hi,
+  input  logic [2:0]  lane_reset,
 
   input  logic        ring_rd_req,
   output logic        ring_rd_ready,
@@ -105,9 +106,13 @@ module crx_ring (
         written_index[lane] <= 7'd0;
       end
     end else begin
+      // a lane reset restarts the lane's index at 0, and frames of the old time base still on
+      // their way count no more
       for (int lane = 0; lane < 3; lane++) begin
-        frame_written[lane] <= write_valid && write_last && write_lane == 2'(lane);
-        if (write_valid && write_last && write_lane == 2'(lane)) begin
+        frame_written[lane] <= write_valid && write_last && write_lane == 2'(lane) && !lane_reset[lane];
+        if (lane_reset[lane]) begin
+          written_index[lane] <= 7'd0;
+        end else if (write_valid && write_last && write_lane == 2'(lane)) begin
           written_index[lane] <= write_frame + 7'd1;
         end
       end

@@ -200,7 +200,9 @@ def case_basic():
 
     def expect(r):
         lengths = [rec.count or 64 for rec in r.records]
-        yield lengths == [64, 64, 64, 64, 44], f"record lengths {lengths}"
+        # a full record, the rest of the backlog, then full records in real time and the remainder
+        yield (lengths[0] == 64 and 0 < lengths[1] < 64 and lengths[2:4] == [64, 64] and len(lengths) == 5
+               and sum(lengths) == 300), f"record lengths {lengths}"
         yield r.records[0].first == 1 and r.records[-1].last == 1, "first and last marks"
         yield r.model.counts["replay"] == 1 and r.model.counts["detect"] == 1, "counts"
     return s, expect
@@ -369,6 +371,54 @@ def case_four():
         speeds = replay_speeds(r.records)
         yield speeds and min(speeds) >= 1.9, f"replay speeds {speeds}"
     return s, expect
+
+
+def catch_up_speeds(records):
+    """The replay speed of each slot as the specification's section Records defines it.
+
+    Per replay, the ring distance from the first record to the record after which the replay lies
+    within 32 frames of the live index, over the frames the live index moves between those two
+    records, summed per slot. Last records are left out.
+    """
+    chains = {}
+    for record in records:
+        if record.first:
+            chains.setdefault(record.slot, []).append([record])
+        elif record.slot in chains:
+            chains[record.slot][-1].append(record)
+    speeds = {}
+    for slot, replays in chains.items():
+        samples = 0
+        frames = 0
+        for chain in replays:
+            for index, record in enumerate(chain):
+                if record.aborted:
+                    break
+                if record.lag - (record.count or 64) <= 32:
+                    if index > 0 and not record.last:
+                        samples += sum(r.count or 64 for r in chain[:index])
+                        frames += sum((b.live - a.live) % 128 for a, b in zip(chain[:index], chain[1:index + 1]))
+                    break
+        if frames:
+            speeds[slot] = samples / frames
+    return speeds
+
+
+def case_four_staggered(spacing=10, bins=(3, 22, 41, 12), ages=(97, 97, 97, 97)):
+    # four replays whose sync starts lie 10 frames apart: each second record falls due while a
+    # first record of a later replay may be on the port
+    def build():
+        s = Scenario(30000, replay_length=600)
+        for index, bin_index in enumerate(bins):
+            s.detect(5000 + index * spacing * FRAME_CYCLES, (bin_index & 15) >> 3, bin_index, 22, ages[index])
+
+        def expect(r):
+            firsts = [rec for rec in r.records if rec.first]
+            yield len(firsts) == 4 and not any(rec.aborted for rec in r.records), f"{len(firsts)} replays"
+            speeds = catch_up_speeds(r.records)
+            yield len(speeds) == 4 and min(speeds.values()) >= 2.0, f"replay speeds {speeds}"
+        return s, expect
+    return build
 
 
 def case_four_together():
@@ -568,6 +618,9 @@ CASES = {
     "drain": case_drain,
     "four": case_four,
     "four_together": case_four_together,
+    "four_staggered": case_four_staggered(),
+    "four_staggered_5": case_four_staggered(5, (5, 37, 20, 10), (99, 97, 98, 97)),
+    "four_staggered_3": case_four_staggered(3, (44, 2, 28, 13), (97, 100, 98, 97)),
     "drain_first": case_drain_first,
     "capture_off_queued": case_capture_off_queued,
     "reset_while_queued": case_reset_while_queued,

@@ -71,6 +71,7 @@ module tb_arb;
     .chan_k         (chan_k),
     .chan_lo        (chan_lo),
     .chan_hi        (chan_hi),
+    .lane_reset     (lane_reset),
     .ring_rd_req    (ring_rd_req),
     .ring_rd_ready  (ring_rd_ready),
     .ring_rd_bin    (ring_rd_bin),
