@@ -726,7 +726,9 @@ The asynchronous FIFO holds eight samples, and its 4-bit Gray pointers cross
 through two-flop synchronizers. The read side delivers one sample per
 core_clk cycle whenever the FIFO is not empty, with no back-pressure. At 136
 MHz against at most 33 MHz of writes it holds about three samples at most,
-and it overflows only if core_clk runs slower than the ADC clock or stops. A
+and it overflows only if core_clk runs slower than the ADC clock or stops.
+core_clk must therefore run at its rate while capture is enabled, because
+after a pause or at a lower rate samples are lost or corrupted with no flag. A
 write into a full FIFO drops the sample and raises the overflow flag for that
 ADC cycle. The flag reaches crx_core through a synchronizer and sets the
 lane's sticky STATUS bit. A sample reaches the crx_core port two ADC clock
@@ -765,7 +767,21 @@ weighted least squares for unit gain from 0 to 1.5 MHz and zero gain from 2.5
 to 16 MHz (stopband weight 10). The taps are 8-bit signed integers at a scale
 of 2^10, symmetric, and corrected so that they sum to exactly 1024, which
 makes the DC gain 1. The reference model generates them and writes
-the coefficient ROM (crx_coef_rom).
+the coefficient ROM (crx_coef_rom). The table gives the first half of the
+taps, and h[16 x TAPS - 1 - n] = h[n].
+
+.. list-table:: Prototype taps h[0] to h[8 x TAPS - 1]
+   :header-rows: 1
+   :widths: 12 88
+
+   * - TAPS
+     - taps
+   * - 3
+     - 2, 4, 6, 7, 7, 6, 3, 0, -5, -11, -16, -20, -21, -19, -13, -3, 11, 28,
+       48, 68, 88, 104, 116, 122
+   * - 4
+     - -1, -2, -3, -3, -3, -3, -1, 0, 3, 5, 7, 9, 9, 8, 5, 1, -5, -11, -17,
+       -21, -23, -21, -15, -4, 10, 28, 49, 70, 90, 107, 119, 125
 
 .. list-table:: Response of the quantized prototype, from the bin centre (dB)
    :header-rows: 1
@@ -786,7 +802,7 @@ the coefficient ROM (crx_coef_rom).
      - -7.50
      - -29.4
      - -51.6
-     - -0.89 to +0.12
+     - -0.88 to +0.12
    * - 4
      - +0.09
      - +0.01
@@ -794,7 +810,7 @@ the coefficient ROM (crx_coef_rom).
      - -7.09
      - -35.4
      - -48.2
-     - -0.29 to +0.17
+     - -0.27 to +0.17
 
 A 1 MHz channel centred on a bin edge therefore arrives whole in the bins on
 both sides (within 0.05 dB for a GFSK packet). A channel centred on the next
@@ -832,7 +848,11 @@ h the taps, n = 0 to 16 x TAPS - 1 and m = 0 to 15:
 The rotation on odd frames removes the phase term of the 8-sample step, so
 all frames have the same phase reference. The FFT computes X[q] = sum of b[m]
 W^(mq) with W = exp(-j 2 pi / 16) for q = k and q = k + 8 in one beat, k = 0
-to 7. It is exact except at three points. The eighth turn of the radix-4
+to 7. It is one radix-2 step, X[q] = E[q] + W^q O[q] and X[q + 8] = E[q] -
+W^q O[q], over the 8-point transforms E of the even and O of the odd branch
+sums. Each 8-point transform adds the 4-point transform of the branches m = g
++ 4t (t = 0 to 3) and the one for g + 2, the latter turned by the eighth turn
+exp(-j 2 pi q / 8). It is exact except at three points. The eighth turn of the radix-4
 groups uses 1/sqrt(2) = 181/256 and rounds as (v x 181 + 128) >> 8. The
 twiddles are C = round(1024 cos(2 pi k / 16)) and S = round(1024 sin(2 pi k /
 16)), and their products round as (sum + 512) >> 10. The final sums carry a
@@ -866,7 +886,9 @@ holds the even words and u_win1 the odd ones) at address {lane[1:0], (w / 2)
 mod 16}, and each lane owns a ring of 16 word pairs (128 samples). A lane
 holds eight samples in flops until they are written, and it must not deliver
 more than five samples in any 12 consecutive cycles. At 32 MHz the FIFO
-delivers one sample every 4.1 to 4.25 cycles.
+delivers one sample every 4.1 to 4.25 cycles. A backlog after a pause of
+core_clk breaks the rule, and a lane sample is then replaced by the one eight
+samples later with no flag.
 
 A slot counter steps from 0 to 10. In steps 0 to 2 x TAPS - 1 both macros are
 read for the frame the slot serves, one word pair (eight samples) per step. In
@@ -1052,8 +1074,10 @@ the last frame whose second word has been written. It changes, with a
 one-cycle frame_written pulse, three cycles after the beat with chan_k = 7,
 and the frame can be read from that cycle on. The index counts frames since
 the lane reset or the datapath reset and wraps at 128. While a lane reset is
-held the lane's write index is 0 from the next cycle on, and a frame of the
-lane that completes in that time gives no frame_written pulse. The age of a frame
+held the lane's write index is 0 from its second cycle on, one cycle after
+the lane stops for the replay slots, and a frame of the lane that completes
+in that time gives no frame_written pulse. A record taken in the cycle in
+between still carries the old time base, with its old samples. The age of a frame
 index f in lane L is (write index of L - f) mod 128. All window and
 overwrite rule uses ages, each in its own lane, and never compares raw
 indices across lanes, because the lanes keep separate time bases.
@@ -1153,8 +1177,8 @@ Without the merge of several open entries, one strong packet could open
 entries in two bins that do not neighbour each other and later be matched by
 a detection between them, and the packet would take two replay slots.
 
-An open entry counts the frames of its lane after the cycle in which it was
-opened. The frame that brings the count to MERGE_WINDOW + 1 closes it, and it
+An open entry counts the frames of the lane of its bin, the bin it holds at
+each frame, after the cycle in which it was opened. The frame that brings the count to MERGE_WINDOW + 1 closes it, and it
 waits. At the reset value of 4 an entry closes on the fifth frame of its lane.
 
 In each cycle the arbiter picks, among the waiting entries with an age of at
@@ -1415,6 +1439,14 @@ Interface, section SPI.
 The register file registers a request at the end of its cycle t. A write
 takes effect at the end of cycle t + 1, a read samples the register in cycle
 t + 1, and the acknowledge is high in cycle t + 2.
+
+Every input of crx_core passes one boundary register, so a request at its
+port in cycle p is the register file's cycle t = p + 1 and reg_ack is high at
+the port in cycle p + 3. ctl_capture and ctl_lane_rst leave through one
+output register, and ctl_lane_rst[n] follows CONTROL[2 + n] two cycles after
+the register changes. crx_core takes at most one register request per SPI
+frame, at least 340 core_clk cycles apart, and closer requests are outside its
+specification.
 
 Resets
 ======

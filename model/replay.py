@@ -247,6 +247,7 @@ class Ring:
         self.collect_hi = [0] * 3
         self.write = None
         self.write_index = [0] * LANES
+        self.reset_held = 0
         self.tick = [0] * LANES
         self.read = None
         self.read_d1 = None
@@ -284,11 +285,13 @@ class Ring:
                 tick[lane] = 1
                 write_index[lane] = (frame + 1) % 128
         # a lane reset restarts the lane's index at 0, and frames of the old time base still on their
-        # way count no more
+        # way count no more; the index clears a cycle after the lane stops for the slots, so that a
+        # record taken in that cycle keeps the old time base
         for lane in range(LANES):
-            if (lane_reset >> lane) & 1:
+            if (self.reset_held >> lane) & 1:
                 tick[lane] = 0
                 write_index[lane] = 0
+        self.reset_held = lane_reset
         if self.read is not None:
             ring, address, select = self.read
             macro_out[ring] = self.mem[ring][address]

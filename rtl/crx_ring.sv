@@ -98,19 +98,23 @@ module crx_ring (
 
   // frames written per lane
   logic [6:0] written_index [3];
+  logic [2:0] reset_held;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_written <= 3'b000;
+      reset_held <= 3'b000;
       for (int lane = 0; lane < 3; lane++) begin
         written_index[lane] <= 7'd0;
       end
     end else begin
-      // a lane reset restarts the lane's index at 0, and frames of the old time base still on
-      // their way count no more
+      // A lane reset restarts the lane's index at 0, and frames of the old time base still on their
+      // way count no more. The index clears a cycle after the lane stops for the replay slots, so
+      // that a record taken in that cycle still carries the old time base with its old samples.
+      reset_held <= lane_reset;
       for (int lane = 0; lane < 3; lane++) begin
-        frame_written[lane] <= write_valid && write_last && write_lane == 2'(lane) && !lane_reset[lane];
-        if (lane_reset[lane]) begin
+        frame_written[lane] <= write_valid && write_last && write_lane == 2'(lane) && !reset_held[lane];
+        if (reset_held[lane]) begin
           written_index[lane] <= 7'd0;
         end else if (write_valid && write_last && write_lane == 2'(lane)) begin
           written_index[lane] <= write_frame + 7'd1;
