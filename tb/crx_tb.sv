@@ -109,6 +109,8 @@ module crx_tb;
   logic [7:0] host_high;
   bit rx_flush = 1'b1;
   bit rx_idle_only = 1'b0;
+  // capture is off and draining: a replay granted just before can still send its first record
+  bit drain_window = 1'b0;
   int rx_state = 0;
   longint host_words = 0;
   longint idle_words = 0;
@@ -985,6 +987,9 @@ module crx_tb;
       end else begin
         pkt_replays[s_packet[slot]]++;
         pkt_start_index[s_packet[slot]] = start;
+        if (drain_window && pkt_expect[s_packet[slot]] == EXPECT_ONE) begin
+          pkt_expect[s_packet[slot]] = EXPECT_ANY;
+        end
         if (edge_mark != ((pkt_flags[s_packet[slot]] & FLAG_EDGE) != 0)) begin
           fail($sformatf("replay of packet %0d in bin %0d has edge flag %0d", s_packet[slot], bin, edge_mark));
         end
@@ -1929,6 +1934,7 @@ module crx_tb;
     for (int lane = 0; lane < 3; lane++) begin
       event_end_index[lane] = lane_index(lane);
     end
+    drain_window = 1'b0;
     if (restart) epoch_start(lanes);
   endtask
 
@@ -1942,6 +1948,9 @@ module crx_tb;
           pkt_expect[s_packet[s]] = kind <= EVENT_CAPTURE ? EXPECT_ABORT : EXPECT_ANY;
         end
       end
+    end
+    if (kind == EVENT_CAPTURE) begin
+      drain_window = 1'b1;
     end
     if (kind > EVENT_CAPTURE) begin
       slots_clear();
@@ -1994,7 +2003,7 @@ module crx_tb;
     real deadline;
     bit found;
     wait_samples(from_us * 32);
-    deadline = $realtime + 40000.0;
+    deadline = $realtime + 60000.0;
     found = 1'b0;
     while (!found && $realtime < deadline) begin
       @(posedge core_clk);
@@ -2003,7 +2012,7 @@ module crx_tb;
       end
     end
     if (!found) begin
-      note($sformatf("%s: no replay of lanes %b in flight within 40 us", what, lanes));
+      note($sformatf("%s: no replay of lanes %b in flight within 60 us", what, lanes));
     end
     deadline = $realtime + 10000.0;
     while (rx_state != 2 && $realtime < deadline) @(posedge core_clk);
@@ -2067,6 +2076,9 @@ module crx_tb;
     event_begin(3'b010, EVENT_STOP, "adc_clk1 stopped");
     u_adc1.running = 1'b0;
     event_effect(3'b010, EVENT_STOP);
+    // lane_alive falls 68 cycles after the lane's last frame, which can leave the channelizer up to
+    // about 1.2 us after the clock stops, and the abort can come sooner than that
+    #(1500.0);
     reg_expect(REG_STATUS, 16'h0014, 16'h001C, "with adc_clk1 stopped");
     #(1000.0);
     u_adc1.running = 1'b1;

@@ -1,7 +1,7 @@
   // ADC clocks paused in mid-replay
   localparam int PAUSE_SHORT_TRIALS = 40;
   localparam real PAUSE_SHORT_NS = 120.0;
-  localparam real PAUSE_SHORT_STEP_NS = 1.3;
+  localparam real PAUSE_SHORT_STEP_NS = 0.75;
   localparam int PAUSE_STOPS = 4;
   localparam real PAUSE_STOP_NS = 400.0;
 
@@ -37,9 +37,10 @@
     join
   endtask
 
-  // Frames leave the channelizer on an 11-cycle slot grid, and a pause of 120 to 171 ns of lane 0
-  // alone stretches the gap between two of its frames to at most 66 cycles, short of the 68 that
-  // stop a lane. No replay may abort and nothing may be dropped. The grid moves each frame by up to 11
+  // Frames leave the channelizer on an 11-cycle slot grid, so a lane's frames are 33 or 44 cycles
+  // apart, and a pause of 120 to 150 ns (16 to 20.4 cycles) of lane 0 alone stretches the gap
+  // between two of its frames to at most 66 cycles, short of the 68 that stop a lane. A pause of
+  // 170 ns in a gap of 44 cycles makes one of 77 and stops the lane. No replay may abort and nothing may be dropped. The grid moves each frame by up to 11
   // cycles, so the pause and its start are swept.
   real pause_drift_ns = 0.0;
 

@@ -7,13 +7,13 @@
   // time, the first of them around the cycle whose frame takes entry 0 past 118 frames.
   localparam int LIMITS_TRIALS = 4;
   localparam real LIMITS_LANE0_NS = 500.0;
-  localparam real LIMITS_LANE1_NS = 800.0;
+  localparam real LIMITS_LANE1_NS = 1550.0;
   localparam real LIMITS_PAUSE_NS = 36000.0;
   localparam real LIMITS_STOP_NS = 400.0;
   // Found on this design, not given by the specification: a lane reset written this long after the
   // start takes the first aborted record in the cycle whose frame takes entry 0 to 119 frames, and
   // the trials move it by one cycle each, from two cycles early to one late.
-  localparam real LIMITS_RESET_NS = 52636.0;
+  localparam real LIMITS_RESET_NS = 51037.0;
 
   bit limits_watch = 1'b0;
   int limits_lag_limit = 0;
