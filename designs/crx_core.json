@@ -74,10 +74,7 @@
       "+test=host",
       "+test=test_mode",
       "+test=lane_clear",
-      "+test=lane_stops",
-      "+test=staggered",
-      "+test=sync_start",
-      "+test=reset_live"
+      "+test=lane_stops"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1662,6 +1662,10 @@ module crx_tb;
     if (active > max_active) max_active = active;
   end
 
+  // the workload run's figure is the lower of its rounds and of the staggered arrangements
+  real workload_speed = -1.0;
+  real staggered_speed = -1.0;
+
   task automatic run_workload();
     longint cycles_start;
     watchdog_ns = 800000.0;
@@ -1715,7 +1719,8 @@ module crx_tb;
     if (slowest_slot() < 0.0) begin
       fail("no replay caught up, so the replay speed is unknown");
     end else begin
-      $display("FIGURE replay_speed %0.2f", slowest_slot());
+      workload_speed = slowest_slot();
+      note($sformatf("replay speed of the workload rounds %0.2f", workload_speed));
     end
   endtask
 
@@ -2171,7 +2176,10 @@ module crx_tb;
   initial begin
     wait (run_started);
     if (test_name == "channelizer") begin
+      watchdog_extra_ns = 4000000.0 + 1500.0;
       run_channelizer();
+      restart_as_at_time_zero("sync_start");
+      run_sync_start();
       run_ended = 1'b1;
     end
   end
@@ -2187,7 +2195,13 @@ module crx_tb;
   initial begin
     wait (run_started);
     if (test_name == "workload") begin
+      watchdog_extra_ns = 2500000.0 + 1500.0;
       run_workload();
+      restart_as_at_time_zero("staggered");
+      run_staggered();
+      if (workload_speed >= 0.0 && staggered_speed >= 0.0) begin
+        $display("FIGURE replay_speed %0.2f", workload_speed < staggered_speed ? workload_speed : staggered_speed);
+      end
       run_ended = 1'b1;
     end
   end
@@ -2211,7 +2225,10 @@ module crx_tb;
   initial begin
     wait (run_started);
     if (test_name == "resets") begin
+      watchdog_extra_ns = 1500000.0 + 1500.0;
       run_resets();
+      restart_as_at_time_zero("reset_live");
+      run_reset_live();
       run_ended = 1'b1;
     end
   end
@@ -2274,14 +2291,6 @@ module crx_tb;
 
   initial begin
     wait (run_started);
-    if (test_name == "lane_stops") begin
-      run_lane_stops();
-      run_ended = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (run_started);
     if (test_name == "staggered") begin
       run_staggered();
       run_ended = 1'b1;
@@ -2300,6 +2309,14 @@ module crx_tb;
     wait (run_started);
     if (test_name == "reset_live") begin
       run_reset_live();
+      run_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "lane_stops") begin
+      run_lane_stops();
       run_ended = 1'b1;
     end
   end

@@ -108,6 +108,7 @@
     if (worst < 0.0) begin
       fail("no replay caught up, so the replay speed is unknown");
     end else begin
-      $display("FIGURE replay_speed %0.2f", worst);
+      staggered_speed = worst;
+      note($sformatf("replay speed of the staggered arrangements %0.2f", worst));
     end
   endtask

@@ -6,8 +6,7 @@ root="$(cd "$(dirname "$0")/.." && pwd)"
 build="$root/build/tb"
 threads="${THREADS:-2}"
 kit="${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref"
-runs=(workload idle channelizer merge ring resets spi adc_margin host test_mode lane_clear lane_stops staggered sync_start
-  reset_live)
+runs=(workload idle channelizer merge ring resets spi adc_margin host test_mode lane_clear lane_stops)
 if [ "$#" -gt 0 ]; then
   runs=("$@")
 fi
@@ -72,7 +71,7 @@ for run in "${runs[@]}"; do
     verdict=PASS
   fi
   [ "$verdict" = PASS ] || failed=$((failed + 1))
-  figures=$(grep "^FIGURE replay_speed" "$log" | cut -d' ' -f2-)
+  figures=$(grep "^FIGURE replay_speed" "$log" | cut -d' ' -f3-)
   printf '%-12s %s  %6s s  %s\n' "$run" "$verdict" "$seconds" "${figures:+replay_speed $figures}"
   [ "$verdict" = PASS ] || echo "    $(grep -m 1 '^ERROR' "$log" || echo "$last")"
 done
