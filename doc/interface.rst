@@ -215,7 +215,10 @@ writes it into its FIFO as the 16-bit word {I[7:0], Q[7:0]}.
 
 The FIFO holds eight samples, and crx_core reads one in each core_clk cycle
 in which the FIFO holds one. It therefore overflows only if core_clk runs
-slower than the ADC clock or stops. A sample that finds the FIFO full is lost
+slower than the ADC clock or stops. core_clk must run at its rate while
+capture is enabled. After a pause, or at a lower rate, lane samples are lost
+or corrupted without a flag, and STATUS[7:5] marks only samples that found
+the FIFO full. A sample that finds the FIFO full is lost
 and sets the lane's sticky bit in STATUS[7:5]. While capture is disabled the
 capture clock of each lane is stopped and no sample is written. ADC clocks
 more than 3.0% fast are outside the specification, and the overrun they cause
@@ -358,7 +361,7 @@ not touch it.
      - REPLAY_LENGTH
      - RW
      - 1024
-     - [15:0] samples per replay, 0 is taken as 1
+     - [15:0] samples per replay, a write of 0 stores 1
    * - 0x0A
      - DETECT_COUNT
      - RW
@@ -611,8 +614,10 @@ resource, and states where the order is free.
    * - SPI write to a counter in the cycle the counter increments
      - The write wins and that cycle's increment is lost. Later increments
        count from the written value.
-   * - SPI write of 1 to OVERFLOW_CLEAR in a cycle in which the lane's
-       overflow flag is high
+   * - SPI write of 1 to OVERFLOW_CLEAR in the cycle in which it takes
+       effect (register file cycle t + 1), with the lane's overflow input high
+       at crx_core's port in the cycle before (cycle t, one boundary register
+       earlier)
      - The overflow wins and the bit stays set.
    * - Two detections in one cycle, one from each pipe
      - Both enter the queue, the detection of pipe 0 first. If only one

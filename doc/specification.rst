@@ -845,20 +845,20 @@ h the taps, n = 0 to 16 x TAPS - 1 and m = 0 to 15:
      - b[m] = v[m] >> 2
      - 10
 
-The rotation on odd frames removes the phase term of the 8-sample step, so
-all frames have the same phase reference. The FFT computes X[q] = sum of b[m]
+The rotation on odd frames removes the phase term of the 8-sample step, so all
+frames have the same phase reference. The FFT computes X[q] = sum of b[m]
 W^(mq) with W = exp(-j 2 pi / 16) for q = k and q = k + 8 in one beat, k = 0
-to 7. It is one radix-2 step, X[q] = E[q] + W^q O[q] and X[q + 8] = E[q] -
-W^q O[q], over the 8-point transforms E of the even and O of the odd branch
-sums. Each 8-point transform adds the 4-point transform of the branches m = g
-+ 4t (t = 0 to 3) and the one for g + 2, the latter turned by the eighth turn
-exp(-j 2 pi q / 8). It is exact except at three points. The eighth turn of the radix-4
-groups uses 1/sqrt(2) = 181/256 and rounds as (v x 181 + 128) >> 8. The
-twiddles are C = round(1024 cos(2 pi k / 16)) and S = round(1024 sin(2 pi k /
-16)), and their products round as (sum + 512) >> 10. The final sums carry a
-rounding constant of 8 and leave as the value >> 4, clamped to -128 to 127.
-Each intermediate width holds the worst case for any 8-bit input, and only
-the final clamp saturates.
+to 7. It is one radix-2 step, X[q] = E[q] + W^q O[q] and X[q + 8] = E[q] - W^q
+O[q], over the 8-point transforms E of the even and O of the odd branch sums.
+Each 8-point transform adds the 4-point transform of the branches m = g + 4t
+(t = 0 to 3) and the one for g + 2, the latter turned by the eighth turn
+exp(-j 2 pi q / 8). It is exact except at three points. The eighth turn of the
+radix-4 groups uses 1/sqrt(2) = 181/256 and rounds as (v x 181 + 128) >> 8.
+The twiddles are C = round(1024 cos(2 pi k / 16)) and S = round(1024 sin(2 pi
+k / 16)), and their products round as (sum + 512) >> 10. The final sums carry
+a rounding constant of 8 and leave as the value >> 4, clamped to -128 to 127.
+Each intermediate width holds the worst case for any 8-bit input, and only the
+final clamp saturates.
 
 Output order and scaling
 ------------------------
@@ -1074,13 +1074,13 @@ the last frame whose second word has been written. It changes, with a
 one-cycle frame_written pulse, three cycles after the beat with chan_k = 7,
 and the frame can be read from that cycle on. The index counts frames since
 the lane reset or the datapath reset and wraps at 128. While a lane reset is
-held the lane's write index is 0 from its second cycle on, one cycle after
-the lane stops for the replay slots, and a frame of the lane that completes
-in that time gives no frame_written pulse. A record taken in the cycle in
-between still carries the old time base, with its old samples. The age of a frame
-index f in lane L is (write index of L - f) mod 128. All window and
-overwrite rule uses ages, each in its own lane, and never compares raw
-indices across lanes, because the lanes keep separate time bases.
+held the lane's write index is 0 from its second cycle on, one cycle after the
+lane stops for the replay slots, and a frame of the lane that completes in
+that time gives no frame_written pulse. A record taken in the cycle in between
+still carries the old time base, with its old samples. The age of a frame
+index f in lane L is (write index of L - f) mod 128. All window and overwrite
+rule uses ages, each in its own lane, and never compares raw indices across
+lanes, because the lanes keep separate time bases.
 
 Reads use a request and ready handshake, and writes have priority. Ready is
 low in a cycle in which the registered beat closes a word of the requested
@@ -1178,8 +1178,9 @@ entries in two bins that do not neighbour each other and later be matched by
 a detection between them, and the packet would take two replay slots.
 
 An open entry counts the frames of the lane of its bin, the bin it holds at
-each frame, after the cycle in which it was opened. The frame that brings the count to MERGE_WINDOW + 1 closes it, and it
-waits. At the reset value of 4 an entry closes on the fifth frame of its lane.
+each frame, after the cycle in which it was opened. The frame that brings the
+count to MERGE_WINDOW + 1 closes it, and it waits. At the reset value of 4 an
+entry closes on the fifth frame of its lane.
 
 In each cycle the arbiter picks, among the waiting entries with an age of at
 most 118 whose lane is running, the oldest (largest age), the lower entry on a
@@ -1269,35 +1270,36 @@ Replay slots
 ============
 
 A slot takes the entry's bin, sync start and edge flag at the grant. It starts
-with a credit of 128 samples, with REPLAY_LENGTH samples remaining (0 counts as
-1), and with its next sample at the sync start. From its first record on, at
-each frame of its lane the slot earns two samples of credit if at least two
+with a credit of 128 samples, with REPLAY_LENGTH samples remaining (0 counts
+as 1), and with its next sample at the sync start. From its first record on,
+at each frame of its lane the slot earns two samples of credit if at least two
 samples are available to it (the age of its next sample is at least 2, the new
 frame included), and one otherwise. On every sixteenth frame of the lane
 (write index mod 16 = 0) a slot whose next sample is at least 3 frames old
 earns three. A replay that is behind therefore earns 2.0625 samples per frame,
 a little above twice real time, so that the spare 3% of the port absorbs the
 rounding of records to whole frames. The credit is capped at 128, so it stays
-at the cap until the first record. If a record is taken and a frame arrives in the same cycle, the credit
-first loses the record and then earns, and the cap is applied last. In the
-cycle in which the first record is taken nothing is earned yet.
+at the cap until the first record. If a record is taken and a frame arrives in
+the same cycle, the credit first loses the record and then earns, and the cap
+is applied last. In the cycle in which the first record is taken nothing is
+earned yet.
 
 The record length is L = min(64, credit, available, remaining), where
 available is the age of the next sample and remaining the number of samples
 left. The slot is eligible when L is 64, when L equals the remaining samples,
 or when an abort is pending. A new slot is also catching up until it has sent
 its backlog. While catching up it is eligible whenever its credit is at least
-64 and L is at least 1, so that it sends all the samples available, up to
-64, and a record of fewer than 64 samples ends the catching up. An abort becomes pending when the slot's lane
-stops, when capture is off, or when the age of the next sample, registered a
-cycle earlier, reaches 127 (the read guard), and it stays pending until the
-aborted record is sent. A slot whose last record has already been taken ends
-with it and sends no aborted record. The age test is skipped in the cycle in
-which a record is taken and in the next, because the registered age still
-shows the sample before the record. A record of L samples moves the next
-sample on by L and takes L from the credit and from the remaining samples. The
-slot ends with the record that brings the remaining samples to 0 or with an
-aborted record.
+64 and L is at least 1, so that it sends all the samples available, up to 64,
+and a record of fewer than 64 samples ends the catching up. An abort becomes
+pending when the slot's lane stops, when capture is off, or when the age of
+the next sample, registered a cycle earlier, reaches 127 (the read guard), and
+it stays pending until the aborted record is sent. A slot whose last record
+has already been taken ends with it and sends no aborted record. The age test
+is skipped in the cycle in which a record is taken and in the next, because
+the registered age still shows the sample before the record. A record of L
+samples moves the next sample on by L and takes L from the credit and from the
+remaining samples. The slot ends with the record that brings the remaining
+samples to 0 or with an aborted record.
 
 The slot's view for the framer (eligibility, L, last, abort, age, credit) is
 registered and lags its state by one to two cycles. A slot becomes eligible
@@ -1321,12 +1323,12 @@ one with the highest credit, then the one whose next sample is oldest (largest
 age), then the lower slot. It takes that slot's record in the next cycle. A
 new replay holds the full credit, so its first record goes ahead of the
 records of replays that are catching up, and replays that catch up together
-take their turns in the order of their previous records. It then issues the two header words and
-the L ring reads, one per cycle, while at most 8 words are issued and not yet
-moved to the port. The header words pass a delay of four cycles equal to the
-ring read latency, which keeps the words in order. Words leave through an
-output register, one with each tx_phase, and the idle word goes out whenever
-the framer holds none.
+take their turns in the order of their previous records. It then issues the
+two header words and the L ring reads, one per cycle, while at most 8 words
+are issued and not yet moved to the port. The header words pass a delay of
+four cycles equal to the ring read latency, which keeps the words in order.
+Words leave through an output register, one with each tx_phase, and the idle
+word goes out whenever the framer holds none.
 
 A record contains no idle word, because the framer reads up to one word per
 cycle against one word per four cycles on the port, and a ring refuses at most
