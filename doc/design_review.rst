@@ -6,7 +6,9 @@ The table lists the faults found in the architecture of Euporie-CRX before
 design work, and their fixes. Each row gives a case that fails, its severity,
 the fix now in Euporie-CRX Specification or the reason for none, and the test
 or run that covers it. Rows R17 to R20 were found later in the arbiter rules
-and are fixed in the same way.
+and are fixed in the same way. Rows R21 to R24 come from the review of the
+rules that release 1.2 changed: the replays' catch-up records and the
+framer's order, the earlier sync start and the write index in a lane reset.
 
 .. list-table::
    :header-rows: 1
@@ -217,3 +219,41 @@ and are fixed in the same way.
        ``|I| + |Q|``, then the existing entry, and frees the others in the
        same cycle.
      - merge run, arbiter unit test
+   * - R21
+     - Four replays ran, and slot 0's replay ended with a record in real time
+       while a fifth packet waited. Slot 0's last record (credit at the cap)
+       and the fifth packet's first record both went ahead of slot 1's
+       second record, the credits of slots 1 to 3 then tied at the cap, and
+       slot 1's second record came 53 frames after its first: speed 1.21.
+     - serious
+     - A replay that has caught up shows the framer a credit of 64, below
+       every replay that catches up. The case and 300 random runs of six to
+       ten packets give 2.0 or more in the replay model.
+     - arbiter unit bench (RTL against the model), workload run
+   * - R22
+     - Four replays with ADC clocks 3.0% fast while one lane stops: the
+       stopped lane's aborted record goes first, and a second record came
+       33 frames after its first (1.94).
+     - minor
+     - None: at 2.9% fast the port is 99.9% busy and four record times take
+       32.0 frames, so the two words of an aborted record leave no margin.
+       The limit is stated in the specification, section Records.
+     - replay model runs of the review
+   * - R23
+     - The ring budget put the limit of four packets detected together at a
+       detection age of 100 frames, where the fourth first record lags 126.
+       At 100 it lags 127 and is aborted.
+     - minor
+     - The limit is 99 frames (98 with ADC clocks 3% fast), as the
+       specification now states.
+     - arbiter unit case four_together
+   * - R24
+     - A lane that had stopped was reset while its slots waited with
+       pending aborts. The aborted record taken in the first cycle of the
+       reset carried the old write index, although the interface said that
+       an aborted record counts in the new time base after a lane reset.
+     - minor
+     - The index clears from the second cycle of a lane reset, so that a
+       record taken in the first cycle keeps its old samples' time base. The
+       interface now states the second cycle.
+     - resets run (live index of every aborted record after a lane reset)

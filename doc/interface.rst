@@ -548,8 +548,8 @@ of the bin's lane.
 A record of count L has 2 + L words. The framer takes a record up to one
 record time (about 8 frames) before its header reaches the port, and the live
 index can trail the lane by that much. The live index of an aborted record is
-the write index at the same moment and, after a lane reset, counts in the
-lane's new time base. An aborted record has count 0, last 0 and aborted 1 and
+the write index at the same moment and, from the second cycle of a lane reset
+on, counts in the lane's new time base. An aborted record has count 0, last 0 and aborted 1 and
 is not followed by samples. It ends its replay and can also be the first
 record of one. The bin field of a header never reads 63, so a header never
 equals the idle word. Records of different slots follow each other whole, and
@@ -634,7 +634,8 @@ resource, and states where the order is free.
    * - Several replay slots eligible for the port
      - The framer sends one whole record at a time, for the slot with a
        pending abort first (the lowest slot among them), then the highest
-       credit, then the oldest next sample, then the lower slot.
+       credit (64 for a replay that has caught up), then the oldest next
+       sample, then the lower slot.
    * - Several waiting entries and one free slot
      - The oldest entry is granted first, the lower entry on a tie, to the
        lowest free slot.

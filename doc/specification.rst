@@ -271,10 +271,11 @@ first record also waits for the first records of the older ones, which take
 of each other at SYNC_LENGTH = 24 are detected at an age of 97 to 98 and
 close at about 103. Their first records follow about 7.8 frames apart, and
 the fourth is read with a lag of about 124 frames, which is safe while the
-port is idle. The arbiter unit test puts the limit at a detection age of 100
-frames, where the fourth first record lags 126 frames. If a record of
-another replay is already on the port, the fourth moves to about 132 and
-ends with a record that carries both the first and the aborted mark. Each
+port is idle. In the replay model the limit is a detection age of 99 frames,
+where the fourth first record lags 126 frames (98 with ADC clocks 3% fast).
+At 100 the fourth reaches 127 and ends with a record that carries both the
+first and the aborted mark, as it does at about 132 when a record of another
+replay is already on the port. Each
 symbol less in SYNC_LENGTH gives four frames, and at SYNC_LENGTH = 22 or less
 four such packets replay even behind a record already on the port
 (estimate). This limit follows from framing one record at a time with rings
@@ -1301,7 +1302,8 @@ samples moves the next sample on by L and takes L from the credit and from the
 remaining samples. The slot ends with the record that brings the remaining
 samples to 0 or with an aborted record.
 
-The slot's view for the framer (eligibility, L, last, abort, age, credit) is
+The slot's view for the framer (eligibility, L, last, abort, age, and the
+credit, shown as 64 once the replay has caught up) is
 registered and lags its state by one to two cycles. A slot becomes eligible
 four cycles after the grant was decided at the earliest, and not in the two
 cycles after a record was taken from it.
@@ -1323,8 +1325,10 @@ one with the highest credit, then the one whose next sample is oldest (largest
 age), then the lower slot. It takes that slot's record in the next cycle. A
 new replay holds the full credit, so its first record goes ahead of the
 records of replays that are catching up, and replays that catch up together
-take their turns in the order of their previous records. It then issues the
-two header words and the L ring reads, one per cycle, while at most 8 words
+take their turns in the order of their previous records. A replay that has
+caught up shows a credit of 64, below every replay that catches up, because
+its samples can wait until they are 126 frames old. It then issues the two
+header words and the L ring reads, one per cycle, while at most 8 words
 are issued and not yet moved to the port. The header words pass a delay of
 four cycles equal to the ring read latency, which keeps the words in order.
 Words leave through an output register, one with each tx_phase, and the idle
@@ -1361,15 +1365,19 @@ the live index, divided by the frames the live index moves between those two
 records. Last records are left out. The distances and frames are summed for
 each slot over a run, and the figure is the lowest slot's. A replay that finds
 the port free sends its second record one record time (66 words, 7.8 frames)
-after its first. With up to four replays the second record of a replay waits
-at most for its own first record and one record of each other slot: a first
-record (full credit), the second record of a replay whose first record came
-earlier (higher credit), or a record in real time, which a slot sends at most
-once in 64 frames. Its second record therefore follows its first by at most
-four record times, 31.1 frames (32.0 with ADC clocks 2.9% fast), and the speed
-is at least 2.0 for any arrangement of four grants. Four replays granted
-together reach it, because the port then sets their pace at about 2.06 samples
-per frame.
+after its first. With up to four replays in flight, the second record of a
+replay waits at most for its own first record and one record of each other
+slot: the first record of a later replay (full credit) or the second record of
+one whose first record came earlier (higher credit). A replay that has caught
+up goes after it. Its second record therefore follows its first by at most
+four record times, 31.1 frames, and the speed is at least 2.0 for any
+arrangement of four grants. Four replays granted together reach it, because
+the port then sets their pace at about 2.06 samples per frame. With ADC clocks
+2.9% fast the four record times take 32.0 frames, and the aborted record of a
+lane that stops meanwhile adds 0.24 frames, so the figure can then read 1.94.
+In the replay model, slots that end a replay and take a fifth packet (448
+timings of one arrangement) and random runs of six to ten packets (300) stayed
+at 2.0 or more.
 
 Ending a replay early
 ---------------------
@@ -1888,8 +1896,11 @@ it belongs to.
        them on the Nyquist frequency between lanes. At least four replays
        run together, each packet is replayed once to its last record, and
        the counters agree with the port. Capture is then disabled in
-       mid-record. The run prints the replay speed and the activity window
-       for full-load power.
+       mid-record. staggered: four packets in bins 3, 22, 41 and 12 with sync
+       words 80 ADC samples apart, then seven random arrangements of four
+       within 300 samples, each replay's speed at least 2.0. The run prints
+       the lower replay speed of the two parts and the activity window for
+       full-load power.
    * - idle
      - capture disabled with all clocks running. Only idle words, no
        record, counters at 0, and the activity window for idle power. Then
@@ -1897,7 +1908,10 @@ it belongs to.
    * - channelizer
      - packets at bin centres and edges and off-centre tones, each
        replayed sample equal to the reference model bit for bit in all
-       three lanes.
+       three lanes. sync_start: one packet a lane in bins 2, 29 and 39,
+       played 32 times a sample apart against the frame grid, each first
+       replayed frame at most 4 ADC samples after the first sample of the
+       sync word and at most 40 before it.
    * - merge
      - a packet on the Nyquist frequency between two lanes takes one slot,
        an edge-channel packet is flagged, a packet seen in three bins ends
@@ -1918,7 +1932,9 @@ it belongs to.
      - in mid-traffic and mid-record, rst_n followed by a write in the first
        spi_clk cycle after it, a lane reset of each lane alone, a core reset,
        a stopped ADC clock, capture off and on, and an SPI frame cut by
-       spi_cs_n followed at once by another.
+       spi_cs_n followed at once by another. Every aborted record of a lane
+       taken after its reset and before its first new frame carries live
+       index 0. reset_live: each lane reset as its write index reads 39.
    * - spi
      - the reset value of each register, all addresses with four data
        patterns, clamps, frames cut after 1 to 23 bits, trailing clocks,
@@ -1967,13 +1983,13 @@ it belongs to.
 A copy of the testbench with a fault injected (one host word dropped or
 repeated, Q paired with the wrong I) fails.
 
-Revision 1.1's testbench is release 1.0's with a patch, run on the patched RTL
-(`Functional ECO of revision 1.1`_). It adds to spi every mask bit written and
-read back, the reset of the mask registers by rst_n and not by the core reset,
-ID 0xC0A2, and MASK_COUNT written and saturating, and to channelizer the
-generated case mask: masks written before capture and in mid-traffic, packets
-of masked bins that raise nothing and count in MASK_COUNT, a packet seen in a
-masked and an unmasked bin, and the accounting with five counters.
+The spi and channelizer runs also cover the bin mask. spi writes and reads
+back every mask bit and checks the reset of the mask registers by rst_n and
+not by the core reset, ID 0xC0A2, and MASK_COUNT written and saturating. The
+channelizer run plays the case mask: masks written before capture and in
+mid-traffic, packets of masked bins that raise nothing and count in
+MASK_COUNT, a packet seen in a masked and an unmasked bin, and the accounting
+with five counters.
 
 The sign-off command checks the testbench on RTL and netlists, equivalence,
 clock-domain crossings, timing in both modes at the slow and fast corners
@@ -2071,29 +2087,18 @@ setup and at the fast corner for hold. The targets are the specification's.
 Functional ECO of revision 1.1
 ==============================
 
-Revision 1.1 is made as a functional ECO of crx_core on the final layout of
-release 1.0, which stays as it is and builds as before. The change of the RTL,
-the reference model and the testbench is kept as patches that make applies to
-a copy of the sources (``make eco-src``), and the ECO stage (``make eco-core``)
-adds the new logic to release 1.0's final database. The new logic is
-synthesized alone, its registers named as a synthesis of the patched RTL names
-them, and joined to the nets of the registers that it extends: the write and
-read paths of the register file and the input registers of the arbiter.
+Revision 1.1 was made as a functional ECO of crx_core on the final layout of
+release 1.0. The change of the RTL, the reference model and the testbench was
+kept as patches that make applied to a copy of the sources, and the ECO stage
+added 706 cells in free sites of release 1.0's final database and moved,
+resized or removed none of its cells but fill (run eco_build_1_1). crx_chip
+took the ECO'd crx_core without a change of its own layout.
 
-The stage adds 706 cells and moves, resizes or removes none of release 1.0's
-cells, apart from 3,032 fill cells on whose sites new cells stand (run
-eco_build_1_1). The 67 new registers are scan flops,
-shared among the four chains so that these stay within one flop of each other
-(1659, 1658, 1658 and 1658 flops), and they take clock leaves of their own
-clock with room for them or seven new leaf buffers. Most of the new cells
-stand beside the register file in the west of band C, and the mask selects of
-the two pipes' bins lie between it and the arbiter's input registers in band
-B (doc/img/crx_core_eco_cells.png). The new and changed paths are repaired to
-0.3 ns of setup slack, so that the block's worst path stays release 1.0's own.
-Ports, pins, pin order and outline are those of release 1.0, and so is the
-block's abstract, so crx_chip takes the ECO'd crx_core without a change of its
-own layout: release 1.1's crx_chip is release 1.0's routed chip, its GDS
-merged again with the ECO'd block's and filled (``make eco-chip``).
+From revision 1.2 on, the bin mask is part of the sources and both levels are
+laid out from them. The patches and make files of the ECO (eco/), its layout
+scripts (flow/crx_core/eco_mask.tcl and flow/crx_core/eco/) and its sign-off
+configurations (signoff/crx_core_eco.toml and signoff/crx_chip_eco.toml) stay
+in the repository outside the build and CI, and run at commit a96ef84.
 
 Revision history
 ================

@@ -612,7 +612,9 @@ class Slot:
         eligible = self.busy and not take and not self.take_q and (abort_now or length_now == RECORD_MAX
                                                or (length_now == self.remaining and length_now > 0) or catch_up)
         self.age_r = age_now
-        self.credit_r = self.credit
+        # a replay that has caught up shows the framer a credit of 64, below every replay that
+        # catches up
+        self.credit_r = self.credit if self.catching_up else RECORD_MAX
         self.length_r = length_now
         self.last_r = length_now == self.remaining
         self.abort_r = abort_now

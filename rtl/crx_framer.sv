@@ -61,8 +61,9 @@ module crx_framer
   assign move = tx_phase && out_valid;
 
   // record selection: aborted records first, then the highest credit, then the oldest next sample,
-  // then the lowest slot; a new replay starts with the full credit, and replays that catch up
-  // together take their turns in the order of their last records
+  // then the lowest slot; a new replay starts with the full credit, replays that catch up together
+  // take their turns in the order of their last records, and a replay that has caught up shows a
+  // credit of 64, since its samples can wait until they are 126 frames old
   logic       candidate;
   logic [1:0] candidate_slot;
   logic [3:0] wins;

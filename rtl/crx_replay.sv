@@ -181,7 +181,7 @@ module crx_replay (
       aborting <= abort_now;
       last <= last_now;
       age <= (!busy && grant) ? 7'd0 : age_now;
-      credit_view <= credit;
+      credit_view <= catching_up ? credit : 8'd64;
       length <= length_now;
       take_q <= take;
       release_entry <= finish;

@@ -623,6 +623,8 @@ module crx_tb;
   bit s_due_valid [4];
   int s_lag [4];
   longint s_lag_edges [4];
+  // a record of fewer than 64 samples ends a replay's catching up
+  bit s_caught [4];
   int overdue_words = 0;
   int s_serial [4];
   int replay_serial = 0;
@@ -946,10 +948,12 @@ module crx_tb;
       lane_last_index[lane] = index;
     end
 
-    // the framer serves the eligible slot whose next sample is oldest
+    // the framer serves the eligible slot whose next sample is oldest, except that a replay that
+    // catches up goes ahead of one that has caught up
     if (!aborted) begin
       for (int other = 0; other < 4; other++) begin
         if (other != slot && s_active[other] && s_due_valid[other] && !abort_lanes[s_bin[other] / 16] &&
+            !(s_caught[other] && !(s_active[slot] && s_caught[slot])) &&
             !u_adc_stopped(s_bin[other] / 16) &&
             rx_edges[s_bin[other] / 16] > s_due_edges[other] - 8 * (DUE_SLACK - 2) + 8 * 8) begin
           frames = s_lag[other] + int'(rx_edges[s_bin[other] / 16] - s_lag_edges[other]) / 8;
@@ -971,6 +975,7 @@ module crx_tb;
       s_edge[slot] = edge_mark;
       s_next[slot] = start;
       s_sent[slot] = 0;
+      s_caught[slot] = 1'b0;
       s_live0[slot] = live;
       s_age0[slot] = age;
       s_adc0[slot] = index;
@@ -1058,6 +1063,7 @@ module crx_tb;
       sync_start_check(slot, lane, start, live);
     end
     s_sent[slot] += count;
+    if (!aborted && count < 64) s_caught[slot] = 1'b1;
     s_next[slot] = modulo(start + count, 128);
 
     // the next record is due once 64 samples are both written and earned, at 2 a frame

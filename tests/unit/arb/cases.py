@@ -240,7 +240,7 @@ def case_edge_wins():
 def case_wrap():
     # a long replay while the 7-bit index wraps; a new packet in a neighbouring bin with the
     # same raw sync start index takes a free entry
-    s = Scenario(60000, replay_length=1500)
+    s = Scenario(61000, replay_length=1500)
     s.detect(5000, 0, 10, 22, 100)
     holder = {}
 
