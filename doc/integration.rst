@@ -430,19 +430,14 @@ and the last line counts them.
    * - ``make release``
      - after ``make signoff``: the views' sizes and checksums, then the
        release bars of both levels, each into a folder of its own
-   * - ``make eco``
-     - release 1.1 (Euporie-CRX Specification, section Functional ECO of
-       revision 1.1): release 1.0's layouts, the patched sources, the ECO
-       stage of crx_core and its views, release 1.1's crx_chip and the
-       hand-off views of both levels, into build/eco
-   * - ``make eco-signoff``
-     - after ``make eco``: the sign-off command on both ECO configurations,
-       then the project's own checks on release 1.1's layouts
-   * - ``make eco-release``
-     - after ``make eco``: release 1.1's views' sizes and checksums, then
-       the release bars of both ECO configurations (each a whole run of the
-       sign-off command, without the kit's extra rule decks at crx_core,
-       which the command leaves out at a release of over 10,000 cells)
+
+Release 1.1 was built as a functional ECO of release 1.0 (``make eco``,
+``make eco-signoff`` and ``make eco-release``). Those targets, the patches in
+eco/, the ECO's layout scripts (flow/crx_core/eco_mask.tcl and
+flow/crx_core/eco/) and its sign-off configurations
+(signoff/crx_core_eco.toml, signoff/crx_chip_eco.toml) run at commit a96ef84.
+From release 1.2 on, the bin mask is part of the sources and ``make signoff``
+builds both levels from them.
 
 .. list-table:: Folders of the repository
    :header-rows: 1
@@ -470,8 +465,8 @@ and the last line counts them.
    * - views/
      - the committed text views of both levels, release 1.1's in views/eco
    * - eco/
-     - release 1.1: the patches to the RTL, model and benches, and the make
-       targets of the ECO
+     - release 1.1's ECO: the patches to the RTL, model and benches and its
+       make files, which run at commit a96ef84
    * - runs/
      - the table of runs and a record of each run that decided something
    * - doc/
@@ -561,6 +556,27 @@ must fail on a copy of the DEF with a wire moved to TopMetal1 and on one with
 a via it cannot read. On release_1_0 it passed, and no routed net of
 crx_chip lies above Metal5.
 
+Release 1.2
+===========
+
+Release 1.2 changes three rules of the replays and is laid out again from
+the sources at both levels. Pins, pad order, die, registers and the record
+format are those of release 1.1, and ID still reads 0xC0A2. What a host sees:
+
+- A replay sends its backlog in its first two records, so its second record
+  usually follows the first at once and holds fewer than 64 samples; after
+  that a record of 64 samples follows whenever 64 samples are available. A
+  record shorter than 64 is therefore not always the last of its replay.
+- A replay starts three frames earlier than in release 1.1, from 1 to 31 ADC
+  samples before the first sample of the sync word.
+- From the second cycle of a lane reset on, the lane's write index is 0, so
+  an aborted record taken before the lane's first new frame carries live
+  index 0.
+
+crx_core's and crx_chip's GDS, netlists, parasitics and hand-off views are
+new. The run that built and signed them off, release_1_2, is recorded in
+runs/release_1_2.rst.
+
 Release 1.1
 ===========
 
@@ -574,10 +590,9 @@ in free sites (Euporie-CRX Specification, section Functional ECO of revision
 1.1), so crx_core's GDS, netlist, parasitics and timing views are new, and
 crx_chip's GDS is merged again with that block.
 
-``make eco`` builds release 1.1 from a clean checkout into build/eco, its
-hand-off views into build/eco/views (the same views as release 1.0's, each
-checked by ``make eco-views-check``), and views/eco holds its committed text
-views. The sizes and checksums of release 1.1's views are in
+At commit a96ef84, ``make eco`` builds release 1.1 from a clean checkout into
+build/eco and its hand-off views into build/eco/views (each checked by
+``make eco-views-check``), and views/eco holds its committed text views. The sizes and checksums of release 1.1's views are in
 runs/release_1_1.rst. In release_1_1b crx_core's ECO passed the release bars
 (SIGNOFF PASS), and crx_chip's failed on two tool rows: the routing row above,
 and crx_chip_eco:frozen, since the frozen check stops on a start layout equal
@@ -610,17 +625,16 @@ Known limits
 Open items
 ==========
 
+- crx_chip:gatesim: in release_1_2, 9 of the 24 gate-level runs of crx_chip's
+  synthesized netlist fail from random start values, the register file's
+  counters reading their start values after reset (runs/release_1_2.rst).
+  crx_chip is therefore not signed off in release 1.2.
 - crx_chip:routing:top_layer, the tool row described in `Routing tool row`_.
-- crx_core's global route ends with one track of overflow on a single Metal2
-  gcell edge in band B, where the router reports free tracks (signoff/pending,
-  core_global_route_overflow). The route after the stage's repair has none,
-  and detailed routing ends clean.
-- Mutants that survive the bench in the sign-off draws of release 1.0: in
-  crx_core's draw 3 and 18 of the whole draw, argued in
-  runs/mutant_survivors.rst to change no output, and 98, 105 and 107 of the
-  control draw; in crx_chip's draw 0 and 4, and 92 and 94 (argued) of the
-  control draw. The record gives the input sequence that each of the others
-  needs. The bench run lane_stops catches crx_core's 103 and crx_chip's 6,
-  91, 98 and 99, which survived make_signoff_2.
+- crx_core's global route ends with 2 tracks of overflow on two gcell edges
+  where the router reports free tracks (signoff/pending,
+  core_global_route_overflow). Detailed routing ends clean.
+- Mutants that survive the bench in release_1_2's draws: crx_core's 3 and 18,
+  argued in runs/mutant_survivors.rst to change no output, and crx_chip's 1,
+  5, 93 and 95, which no test catches yet.
 - The kit's extra rule decks are left out on crx_core, as at a release. They
   passed on crx_chip.

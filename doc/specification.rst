@@ -2022,7 +2022,8 @@ Measured results
 
 The figures below come from release_1_0: ``make signoff`` from a clean
 checkout of commit c7daedf, the commit of release 1.0, which gave the same
-figures as the earlier run make_signoff_2. They use the sign-off command's extraction, at the slow corner for
+figures as the earlier run make_signoff_2. The figures of release 1.2 are in
+the README and in its run record, release_1_2. They use the sign-off command's extraction, at the slow corner for
 setup and at the fast corner for hold. The targets are the specification's.
 
 .. list-table::
@@ -2123,3 +2124,10 @@ Revision history
        top layer and frozen. Its sign-off run, release_1_1, ran crx_core
        with the kit's extra rule decks (SIGNOFF PASS). Its run record gives
        the verdicts of both levels and the views' checksums.
+   * - 1.2
+     - Replays send their backlog in their first two records and the framer
+       serves the highest credit first (`Replay slots`_, `Framer`_), the sync
+       start lies three frames earlier (`Correlator`_), and a lane reset
+       clears the lane's write index (`Rings`_). Laid out from the sources at
+       both levels, at commit 6c27e79, in run release_1_2: crx_core SIGNOFF
+       PASS, crx_chip not signed off (gatesim).

@@ -81,3 +81,5 @@ release_1_1b,crx_core,release bars (release 1.1),0.389,0.000,0.088,,0,812782,382
 release_1_1b,crx_chip,release bars (release 1.1),1.495,0.000,0.020,,0,95938,2916,2026-12-23 09:00,a96ef84,"same clone: SIGNOFF FAIL crx_chip_eco with --release, 30 passed, failed only on the tool rows frozen and routing top_layer; record 21 of 21"
 release_1_1b,crx_core,sign-off (release 1.0),0.389,0.000,0.089,,0,802311,36888,2026-12-23 10:03,a96ef84,"same clone, make signoff of release 1.0 after the release bars: SIGNOFF PASS crx_core, 29 passed, figures of release_1_0"
 release_1_1b,crx_chip,sign-off (release 1.0),1.495,0.000,0.020,,0,95938,2916,2026-12-23 10:46,a96ef84,"same clone: SIGNOFF OPEN crx_chip, 30 passed, open only on its routing tool row; 22 steps of make signoff passed"
+release_1_2,crx_core,sign-off,0.263,0.000,0.082,2,0,809350,38416,2026-12-24 01:20,6c27e79,"clean clone of 6c27e79: make signoff SIGNOFF_ARGS=--record; SIGNOFF PASS crx_core, 28 passed"
+release_1_2,crx_chip,sign-off,1.287,0.000,0.015,,0,97099,2915,2026-12-24 02:05,6c27e79,"same clone: SIGNOFF FAIL crx_chip, 28 passed, failed gatesim (9 of 24 gate-level runs from seed1, counters not reset), open on routing; 21 of 22 steps of make signoff passed"
