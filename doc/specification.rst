@@ -1570,7 +1570,8 @@ states are off, start, run and drain.
      - datapath
      - leaves
    * - off
-     - held in reset, root gates closed, tx_valid low
+     - held in reset, root gates closed (open while the core reset is held),
+       tx_valid low
      - to start when CONTROL[0] is 1 and CONTROL[1] is 0
    * - start
      - root gates open, still held in reset
@@ -1588,7 +1589,9 @@ CONTROL[0] resets to 0, and after rst_n the datapath of crx_core and the lane
 capture logic stay stopped behind their root clock gates. Each enable passes
 through the start state, and the rings, frame indices, histories, entries and
 replays start empty. The gates open four cycles before the reset is released,
-so that the reset reaches all flops. ctl_capture follows the run state one
+so that the reset reaches all flops. For the same reason the root gates' enable
+registers reset to 1: the gates pass clock edges while the core reset is held
+and close on the first edge after it, as the lanes' gates do. ctl_capture follows the run state one
 cycle later, and the lanes then start writing their FIFOs as described in
 `Lane receivers`_.
 
@@ -1654,7 +1657,8 @@ Power and idle
 Idle means capture disabled with all clocks running. crx_core has five root
 clock gates, for the channelizer, each detection pipe, the rings and the
 arbiter with its replay slots and framer. In the off state of the capture
-state machine they are closed and the datapath behind them is held in reset.
+state machine they are closed, except while the core reset is held, and the
+datapath behind them is held in reset.
 Only the register file, the capture state machine and the boundary registers
 of crx_core keep their clock. The lane capture logic is gated as well, and
 the macros see no access. Idle standard-cell power must stay at or below the

@@ -174,7 +174,10 @@ module crx_core
     end
   end
 
-  // root clock gates, enable registers beside each gate on the free-running clock
+  // root clock gates, enable registers beside each gate on the free-running clock; the enables
+  // reset to 1, so that the gates pass clock edges while the core reset is held and every flop
+  // behind them sees its reset with a clock, as at the lanes' gates; they close on the first
+  // edge after the reset
   localparam int GATES = 5;
 
   logic [GATES-1:0] gate_enable;
@@ -182,7 +185,7 @@ module crx_core
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
-      gate_enable <= '0;
+      gate_enable <= '1;
     end else begin
       gate_enable <= {GATES{clock_on}};
     end
