@@ -6,13 +6,13 @@ include $(ROOT)/verify/verify.mk
 include $(ROOT)/model/murphi/model.mk
 include $(ROOT)/flow/views.mk
 
-.PHONY: ci test units model-checks bench docs signoff-rtl signoff-rtl-core early \
+.PHONY: ci test units model-checks bench powerup docs signoff-rtl signoff-rtl-core early \
   place signoff signoff-core signoff-chip scan-sim-chip flat-utilization exit-figures release release-core release-chip
 
 # the landing test: every step runs, and the last line counts them
 ci test:
 	$(ROOT)/scripts/run_steps.sh model-checks units signoff-rtl signoff-rtl-core \
-	  core-gpl core-check core-check-test core-equivalence early docs
+	  core-gpl core-check core-check-test core-equivalence early docs powerup
 
 # reference model checks
 model-checks:
@@ -30,6 +30,11 @@ units:
 # the chip bench alone, outside the sign-off command
 bench:
 	bash $(ROOT)/tests/run_bench.sh
+
+# the idle and spi runs from 16 random start states each, as from a power-up with rst_n low
+POWERUP_SEEDS = 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
+powerup:
+	SEEDS="$(POWERUP_SEEDS)" bash $(ROOT)/tests/run_bench.sh idle spi
 
 # sign-off of the sources: lock, design description and bench, at both levels
 signoff-rtl:

@@ -393,7 +393,7 @@ is the landing test: the model checks, the unit benches, the sign-off command
 on the sources of both levels (lock, design description and bench, with
 coverage and mutants on the chip bench), the crx_core flow through placement
 with its checks and the equivalence proof of its netlist, the early sign-off
-of both levels and the document build. ``make signoff`` rebuilds every level
+of both levels, the document build and the power-up runs. ``make signoff`` rebuilds every level
 from the sources to GDS and its views, runs the sign-off command on each, and
 then the project's own checks. Each step runs even when an earlier one fails,
 and the last line counts them.
@@ -408,6 +408,10 @@ and the last line counts them.
      - the two Murphi models of the arbiter (outside CI, about five minutes)
    * - ``make bench``
      - builds the chip bench and runs its twelve runs
+   * - ``make powerup``
+     - builds the chip bench to start from random values and runs idle and
+       spi from 16 start states each, as from a power-up with rst_n low (in
+       ``make ci``)
    * - ``make core-gds core-views``
      - takes crx_core to GDS and writes its views for the chip
    * - ``make chip-gds chip-fill``
@@ -611,10 +615,6 @@ Known limits
   sync start would otherwise be overwritten before its first record is read.
 - rst_n must not rise within an SPI frame, since the SPI domain has no reset
   synchronizer.
-- Gate-level simulation from random start values can leave some of crx_core's
-  registers at their start values, because a reset that is low from time zero
-  and a closed root gate give them no clock edge. In silicon the reset acts
-  on its level.
 - Scan is checked for shift only. No capture patterns or fault coverage have
   been produced.
 - crx_chip's timing views leave out the path exceptions with -through or -to,

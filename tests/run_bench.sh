@@ -1,9 +1,17 @@
 #!/usr/bin/env bash
 # usage: tests/run_bench.sh [run ...]
+# With SEEDS="1 2 ...", the bench is built to start every register and memory from random values
+# and each run is repeated from each seed's start values, as from a power-up.
 set -u
 
 root="$(cd "$(dirname "$0")/.." && pwd)"
+seeds="${SEEDS:-}"
 build="$root/build/tb"
+random_start=()
+if [ -n "$seeds" ]; then
+  build="$root/build/tb_random"
+  random_start=(--x-initial unique --x-assign unique)
+fi
 threads="${THREADS:-2}"
 kit="${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref"
 runs=(workload idle channelizer merge ring resets spi adc_margin host test_mode lane_clear lane_stops)
@@ -41,7 +49,7 @@ printf '%s\n' "${models[@]}" "${design[@]}" "${bench[@]}" > "$build/files.f"
 
 build_bench() {
   verilator --binary --timing -j "$threads" --top-module crx_tb -DFUNCTIONAL \
-    -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-ASSIGNIN \
+    -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-ASSIGNIN "${random_start[@]}" \
     -f "$build/files.f" --Mdir "$build/obj" -o crx_tb > "$build/build.log" 2>&1
 }
 
@@ -58,10 +66,20 @@ fi
 
 period="${PERIOD_NS:-7.352}"
 failed=0
+total=0
 for run in "${runs[@]}"; do
+for seed in ${seeds:-none}; do
+  total=$((total + 1))
+  start_args=()
+  label="$run"
   log="$build/$run.log"
+  if [ "$seed" != none ]; then
+    start_args=("+verilator+rand+reset+2" "+verilator+seed+$seed")
+    label="$run seed $seed"
+    log="$build/$run.seed$seed.log"
+  fi
   start=$(date +%s%N)
-  "$build/obj/crx_tb" "+test=$run" "+period_ns=$period" > "$log" 2>&1
+  "$build/obj/crx_tb" "+test=$run" "+period_ns=$period" "${start_args[@]}" > "$log" 2>&1
   status=$?
   seconds=$(awk -v a="$start" -v b="$(date +%s%N)" 'BEGIN { printf "%.1f", (b - a) / 1e9 }')
   last=$(tail -n 1 "$log")
@@ -72,9 +90,10 @@ for run in "${runs[@]}"; do
   fi
   [ "$verdict" = PASS ] || failed=$((failed + 1))
   figures=$(grep "^FIGURE replay_speed" "$log" | cut -d' ' -f3-)
-  printf '%-12s %s  %6s s  %s\n' "$run" "$verdict" "$seconds" "${figures:+replay_speed $figures}"
+  printf '%-20s %s  %6s s  %s\n' "$label" "$verdict" "$seconds" "${figures:+replay_speed $figures}"
   [ "$verdict" = PASS ] || echo "    $(grep -m 1 '^ERROR' "$log" || echo "$last")"
 done
+done
 
-echo "$(( ${#runs[@]} - failed )) passed, $failed failed"
+echo "$(( total - failed )) passed, $failed failed"
 [ "$failed" -eq 0 ]

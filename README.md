@@ -138,11 +138,12 @@ Known limits of the design are listed in doc/integration.rst.
 
 ## Use
 
-    make ci          # the landing test (models, unit benches, sign-off of the sources, crx_core through placement, early sign-off, documents)
+    make ci          # the landing test (models, unit benches, sign-off of the sources, crx_core through placement, early sign-off, documents, power-up runs)
     make signoff     # every level from a clean checkout to GDS and views, the sign-off command on each, and the project's own checks
     make views       # the hand-off views of both levels into build/views; make views-check reads them back
     make release     # after make signoff in the same checkout: the views' sizes and checksums, then the release bars of each level
     make bench       # the chip bench alone
+    make powerup     # the idle and spi runs from 16 random start states each
 
 A whole `make signoff` takes about 64 minutes on eight threads (release_1_2); `SIGNOFF_ARGS=--record`
 renews runs/signoff.csv. The other targets and the folders of the repository are listed in
