@@ -40,7 +40,7 @@ proc is_macro {inst} {
   expr {[get_property $inst is_macro] || [get_property $inst is_memory]}
 }
 
-# the register that drives a pin, through buffers
+# the register that drives a pin, through buffers and inverters
 proc driving_register {pin} {
   while {1} {
     set net [get_nets -quiet -of_objects $pin]
@@ -48,7 +48,7 @@ proc driving_register {pin} {
     set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
     if {$driver eq ""} { return {} }
     set inst [$driver instance]
-    if {[get_property $inst is_buffer]} {
+    if {[get_property $inst is_buffer] || [get_property $inst is_inverter]} {
       set pin [lindex [get_pins -of_objects $inst -filter "direction == input"] 0]
       continue
     }

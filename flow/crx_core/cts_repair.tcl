@@ -2,14 +2,36 @@
 # enable register get a buffer of their own on the trunk above the gated
 # branch: the register then shares the gate's clock, and neither loads the
 # trunk's long wire with its clock pin. The tree builder moves the gates
-# into their branches, so the registers follow them here.
+# into their branches, so the registers follow them here. An enable that
+# resets to 1 is stored as its complement, so an inverter can stand between
+# register and gate; it moves along.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# the cells from a pin back to the register that drives it, register last
+proc enable_chain {pin} {
+  set cells {}
+  while {1} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} break
+    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+    if {$driver eq ""} break
+    set inst [$driver instance]
+    lappend cells [get_full_name $inst]
+    if {![get_property $inst is_buffer] && ![get_property $inst is_inverter]} break
+    set pin [lindex [get_pins -of_objects $inst -filter "direction == input"] 0]
+  }
+  return $cells
+}
+
 foreach gate [get_cells -filter "is_clock_gate == 1" *] {
   set gate_name [get_full_name $gate]
   set trunk [$block findNet [get_full_name [get_nets -of_objects [get_pins $gate_name/CLK]]]]
-  set enable [get_nets -of_objects [get_pins $gate_name/GATE]]
-  set register_name [get_full_name [[lindex [get_pins -of_objects $enable -filter "direction == output"] 0] instance]]
+  set chain [enable_chain [get_pins $gate_name/GATE]]
+  set register_name [lindex $chain end]
+  if {$register_name eq "" || ![get_property [get_cells $register_name] is_sequential]} {
+    utl::error FLW 948 "the enable of $gate_name comes from no register"
+  }
   lassign [[$block findInst $gate_name] getLocation] x y
   insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $gate_name/CLK] \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
@@ -20,7 +42,12 @@ foreach gate [get_cells -filter "is_clock_gate == 1" *] {
   set clock_iterm [$register findITerm CLK]
   $clock_iterm disconnect
   $clock_iterm connect $gate_clock
-  $register setLocation [expr {$x + [[[$block findInst $gate_name] getMaster] getWidth]}] $y
+  set next [expr {$x + [[[$block findInst $gate_name] getMaster] getWidth]}]
+  foreach cell_name [lreverse $chain] {
+    set cell [$block findInst $cell_name]
+    $cell setLocation $next $y
+    set next [expr {$next + [[$cell getMaster] getWidth]}]
+  }
   utl::info FLW 942 "$register_name beside $gate_name, clocked from [$gate_clock getName] on [$trunk getName]"
 }
 detailed_placement
