@@ -4,16 +4,29 @@
   // packet. Its first record waits for the three older first records of lane 0 and is taken as its
   // sync start turns 127 frames old. Lane 2's second packet opens the freed entry 0 and waits in a
   // full table until it ages out, and a lane 0 reset then frees slots 1 to 3 one aborted record at a
-  // time, the first of them around the cycle whose frame takes entry 0 past 118 frames.
+  // time.
   localparam int LIMITS_TRIALS = 4;
   localparam real LIMITS_LANE0_NS = 500.0;
   localparam real LIMITS_LANE1_NS = 1550.0;
   localparam real LIMITS_PAUSE_NS = 36000.0;
   localparam real LIMITS_STOP_NS = 400.0;
-  // Found on this design, not given by the specification: a lane reset written this long after the
-  // start takes the first aborted record in the cycle whose frame takes entry 0 to 119 frames, and
-  // the trials move it by one cycle each, from two cycles early to one late.
+  // Found on this design, not given by the specification: the trials move the lane reset by one
+  // cycle each, across the cycle in which the framer takes a record of lane 0, so that the first
+  // aborted record comes either ahead of that record (late packet replayed) or after it, about 76
+  // cycles after the frame that takes entry 0 past 118 frames (late packet dropped).
   localparam real LIMITS_RESET_NS = 51037.0;
+
+  // The age trials play the same case with lane 1's packet three frames later, so that its first
+  // record stays clear of the read guard, and with adc_clk2 paused for 1000 ns, which puts the frame
+  // that takes entry 0 past 118 frames among the framer's takes of the aborted records. While the
+  // framer issues records back to back, the first aborted record can only be taken where a record
+  // ends, so the trials move that end against the frame by the phase of the start against
+  // host_clk_out instead. Found on this design: the first slot frees 5 and 4 cycles before that
+  // frame at phases 0 and 3, and 1 and 2 cycles after it at phases 2 and 1.
+  localparam real AGE_LANE1_NS = 2300.0;
+  localparam real AGE_STOP_NS = 1000.0;
+  localparam real AGE_RESET_NS = 51537.0;
+  localparam int AGE_PHASES [LIMITS_TRIALS] = '{0, 3, 2, 1};
 
   bit limits_watch = 1'b0;
   int limits_lag_limit = 0;
@@ -60,7 +73,9 @@
     #(1000.0);
   endtask
 
-  task automatic limits_trial(input int phase, input int shift, input int late_packet, output bit late_replayed);
+  task automatic limits_trial(input int phase, input int shift, input int late_packet, output bit late_replayed,
+                              input real lane1_ns = LIMITS_LANE1_NS, input real stop_ns = LIMITS_STOP_NS,
+                              input real reset_ns = LIMITS_RESET_NS);
     string outcome = "dropped";
     abort_lanes = 3'b101;
     slots_clear();
@@ -74,15 +89,15 @@
     fork
       limits_play(2);
       begin #(LIMITS_LANE0_NS); limits_play(0); end
-      begin #(LIMITS_LANE1_NS); limits_play(1); end
+      begin #(lane1_ns); limits_play(1); end
       begin
         #(LIMITS_PAUSE_NS);
         u_adc2.running = 1'b0;
-        #(LIMITS_STOP_NS);
+        #(stop_ns);
         u_adc2.running = 1'b1;
       end
       begin
-        #(LIMITS_RESET_NS + shift * period_ns);
+        #(reset_ns + shift * period_ns);
         control(1'b1, 1'b0, 3'b001);
         control(1'b1, 1'b0, 3'b000);
       end
@@ -91,8 +106,8 @@
     limits_watch = 1'b0;
     late_replayed = pkt_replays[late_packet] > 0;
     if (late_replayed) outcome = "replayed";
-    note($sformatf("limits trial, phase %0d, lane reset %0d cycles from the limit: late packet %s", phase, shift,
-                   outcome));
+    note($sformatf("limits trial, phase %0d, lane 1 at %0.0f ns, pause %0.0f ns, lane reset %0d cycles from %0.0f ns: late packet %s",
+                   phase, lane1_ns, stop_ns, shift, reset_ns, outcome));
     abort_lanes = 3'b111;
     capture_off();
   endtask
@@ -102,9 +117,10 @@
     logic [15:0] replayed;
     logic [15:0] dropped;
     bit late [LIMITS_TRIALS];
+    bit age_late [LIMITS_TRIALS];
     int late_packet;
     int first_dropped;
-    watchdog_extra_ns = 500000.0;
+    watchdog_extra_ns = 800000.0;
     load_case("limits");
     late_packet = 0;
     for (int p = 0; p < packets; p++) begin
@@ -124,6 +140,9 @@
     for (int trial = 0; trial < LIMITS_TRIALS; trial++) begin
       limits_trial(3 * (trial % 2), trial - 2, late_packet, late[trial]);
     end
+    for (int trial = 0; trial < LIMITS_TRIALS; trial++) begin
+      limits_trial(AGE_PHASES[trial], 0, late_packet, age_late[trial], AGE_LANE1_NS, AGE_STOP_NS, AGE_RESET_NS);
+    end
     check_slots_idle();
     check_counters();
 
@@ -140,8 +159,8 @@
       fail("no first record of slot 0 was taken as its sync start turned 127 frames old");
     end
 
-    // The late packet is granted while a slot frees before the limit and dropped from then on. The trial
-    // after its first drop frees a slot in the cycle after the limit.
+    // The late packet is granted while the first aborted record goes ahead of lane 0's record and
+    // dropped once it comes after it.
     first_dropped = LIMITS_TRIALS;
     for (int trial = LIMITS_TRIALS - 1; trial >= 0; trial--) begin
       if (!late[trial]) first_dropped = trial;
@@ -153,9 +172,20 @@
       end
     end
     if (first_dropped == LIMITS_TRIALS) begin
-      fail("the late packet was replayed in every trial, so no slot freed in the cycle after the age limit");
+      fail("the late packet was replayed in every trial, so no trial freed a slot after lane 0's record");
     end else if (first_dropped == 0 || first_dropped == LIMITS_TRIALS - 1) begin
-      fail($sformatf("the late packet was first dropped in trial %0d, so no slot freed in the cycle after the age limit",
+      fail($sformatf("the late packet was first dropped in trial %0d, so the lane reset missed lane 0's record",
                      first_dropped));
+    end
+
+    // a slot that frees before the frame that takes the late packet past 118 frames grants it, and one
+    // that frees in the cycle after that frame, or later, finds it dropped
+    for (int trial = 0; trial < LIMITS_TRIALS; trial++) begin
+      if (age_late[trial] != (trial < 2)) begin
+        string outcome = age_late[trial] ? "replayed" : "dropped";
+        string free_at = trial < 2 ? "before" : "after";
+        fail($sformatf("age trial %0d (phase %0d): the late packet was %s, though the first slot frees %s the frame that takes it past 118 frames",
+                       trial, AGE_PHASES[trial], outcome, free_at));
+      end
     end
   endtask
