@@ -586,3 +586,85 @@ Weaknesses of these cases:
      - 29 of 30 (4 survives, argued)
      - 18 of 20
      - 18 of 20 (92, 94 survive)
+
+Chip survivors of release_1_2
+-----------------------------
+
+The mutant check of make signoff on a clean checkout of 6c27e79 (runs/release_1_2.rst) left four
+survivors in crx_chip's draws: 1 and 5 of the 30 drawn over all modules, 93 and 95 of the 20 in
+control logic. The RTL that they change is the same at c4ef10e. All four are changes met before
+(chip 0, 4, 92 and 94 of release 1.0), now at other numbers and lines. Each was applied by hand,
+in the form that mutated.v gives it, to a copy of the RTL outside the repository, and the bench
+was built on it as tests/run_bench.sh builds it. A probe of internal signals in that copy (not in
+the repository) gave the cycles quoted below.
+
+* Chip 1 (rtl/crx_arbiter.sv:360, ``entry_age_next[i] <= WAIT_AGE_LIMIT`` stuck at 1 in the
+  candidate logic of entry 0) lets entry 0 be granted in the cycle whose frame takes it past 118
+  frames, or in the cycle after, before it is dropped. The four trials of ring_limits no longer
+  reached either cycle. Since the reset time moved to 51037 ns for the mended replays, the lane 0
+  reset crosses the cycle in which the framer takes a record of lane 0, not the age limit. The
+  first slot freed about 120 cycles before the late packet's limit frame at shifts -2 and -1 and
+  about 76 cycles after it at 0 and 1, so the mutant gave the same outcomes as the design.
+* Chip 5 (rtl/crx_pkg.sv:59, bit 4 of ``16 * lane + 16`` inverted, in head_neighbours_q) is the
+  drawn copy of chip 4. In mutated.v the changed bit still enters only the mux that is compared
+  with the step of bin 10 (``_05350_ - 4'ha``). The head bin's alias step is 16, 32, 48 or 64 in
+  the design and 0, 48, 32 or 80 in the mutant, none within one step of 10, so bit 10 of head_neighbours_q is the same for every head bin and no input can change an
+  output. Applied by hand to that comparison alone, merge and channelizer pass and print the same
+  log as the unchanged RTL. Applied to every copy of the alias step, merge fails as before
+  ("packet 0 replayed 2 times").
+* Chip 93 (rtl/crx_replay.sv:162, finish stuck at 0 in ``!finish`` of abort_pending, u_replay0
+  alone) is chip 92's change, and the argument given for 92 above holds. Slot 0 keeps
+  abort_pending at 1 after each aborted record. While the slot is idle that bit reaches only the
+  registered aborting and eligible, eligible stays 0 because busy is 0, and the grant loads
+  abort_pending again. The stale aborting of the load cycle is never read, because the framer reads
+  aborting only for an eligible slot or for the slot it selected while that slot was eligible.
+  Applied by hand, lane_stops, resets, ring and workload pass, and the lane_stops and resets logs
+  equal those of the unchanged RTL.
+* Chip 95 (rtl/crx_spi.sv:167, request_new inverted as the load condition of reg_wdata) is chip
+  94's change, and the argument for 94 holds: the value loaded one cycle before the request equals
+  the design's in the request cycle. Outside that cycle reg_wdata differs only in the cycles between
+  a change of hold_wdata and its request. It reaches the register file through the chip's and
+  crx_core's boundary registers, in step with reg_req, and the register file loads wdata_q only
+  with a request, so the difference never passes wdata_q. Applied by hand, spi passes and prints
+  the same log as the unchanged RTL.
+
+The ring run now has a second set of four trials in ring_limits, the age trials. They play the
+limits case with lane 1's packet 750 ns later (2300 ns), so that its first record stays clear of
+the read guard at every phase, adc_clk2 paused for 1000 ns instead of 400 ns, which moves lane 2's
+frames against the framer's records, and the lane 0 reset at 51537 ns. While the framer issues
+records back to back, an aborted record can only be taken where a record ends, so the trials move
+that end against the frame by the phase of the start against host_clk_out (0, 3, 2 and 1 cycles).
+The probe gave a first free slot 5 and 4 cycles before the frame that takes the late packet past
+118 frames and 1 and 2 cycles after it, and the same with the reset anywhere from 51137 to
+51737 ns. The late packet must be replayed in the first two trials and dropped in the last two. The old trials keep their checks, now described as the framer crossing they meet.
+
+.. list-table:: The ring run, by hand-applied mutant
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - RTL
+     - ring before
+     - ring with the age trials
+   * - unchanged
+     - pass
+     - pass, 48 entries opened, 44 replayed, 4 dropped
+   * - chip 1 (entry 0)
+     - pass
+     - fail, 2 errors: "48 entries opened, but 45 replays and 4 entries dropped at the age limit"
+       and "age trial 2 (phase 2): the late packet was replayed, though the first slot frees after
+       the frame that takes it past 118 frames"
+
+The sign-off's own mutant bench of release_1_2 (its mutated.v and models, built as
+bench0/build.log.cmd gives it but with this bench's tb/ and the flags of runs/N.log.cmd) agrees:
+ring fails with +signoff_mutant=1 on the same two lines and passes with the mutants off, merge and
+ring pass with 5, lane_stops and ring with 93, and spi and ring with 95.
+
+On the mutant, trial 2 grants the late packet at 119 frames in the cycle in which it is dropped, so
+it counts in both REPLAY_COUNT and DROP_OLD_COUNT. The ring run took 1.0 s before and 1.3 and
+1.6 s in two runs of the bench after, and the twelve runs took 21.1 and 21.6 s together. All 12
+runs pass, and make powerup passes 32 of 32.
+
+Weakness: the age trials meet windows of one and two cycles that were found with the probe, as the
+old trials did. A change of the slot schedule or the framer within the specification can move the
+free slot across the frame, and the part then fails a correct design with the age trial message.
+No input can show chips 5, 93 and 95, and no proof was run for them.
