@@ -578,8 +578,12 @@ format are those of release 1.1, and ID still reads 0xC0A2. What a host sees:
   index 0.
 
 crx_core's and crx_chip's GDS, netlists, parasitics and hand-off views are
-new. The run that built and signed them off, release_1_2, is recorded in
-runs/release_1_2.rst.
+new. crx_core's root clock gates are open while the core reset is held
+(Euporie-CRX Specification, section Capture enable and disable), which a
+host does not see. The run that built both levels and ran the sign-off
+command on each, release_1_2b on commit 6bc9c23, is recorded in
+runs/release_1_2b.rst: crx_core SIGNOFF PASS, crx_chip SIGNOFF OPEN on its
+routing tool row only.
 
 Release 1.1
 ===========
@@ -625,16 +629,9 @@ Known limits
 Open items
 ==========
 
-- crx_chip:gatesim: in release_1_2, 9 of the 24 gate-level runs of crx_chip's
-  synthesized netlist fail from random start values, the register file's
-  counters reading their start values after reset (runs/release_1_2.rst).
-  crx_chip is therefore not signed off in release 1.2.
 - crx_chip:routing:top_layer, the tool row described in `Routing tool row`_.
-- crx_core's global route ends with 2 tracks of overflow on two gcell edges
-  where the router reports free tracks (signoff/pending,
-  core_global_route_overflow). Detailed routing ends clean.
-- Mutants that survive the bench in release_1_2's draws: crx_core's 3 and 18,
-  argued in runs/mutant_survivors.rst to change no output, and crx_chip's 1,
-  5, 93 and 95, which no test catches yet.
+- Mutants that survive the bench in release_1_2b's draws: crx_core's 3 and 18
+  and crx_chip's 5, 93 and 95, argued in runs/mutant_survivors.rst to change
+  no output. No proof was run for them.
 - The kit's extra rule decks are left out on crx_core, as at a release. They
   passed on crx_chip.

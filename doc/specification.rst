@@ -2027,7 +2027,7 @@ Measured results
 The figures below come from release_1_0: ``make signoff`` from a clean
 checkout of commit c7daedf, the commit of release 1.0, which gave the same
 figures as the earlier run make_signoff_2. The figures of release 1.2 are in
-the README and in its run record, release_1_2. They use the sign-off command's extraction, at the slow corner for
+the README and in its run record, release_1_2b. They use the sign-off command's extraction, at the slow corner for
 setup and at the fast corner for hold. The targets are the specification's.
 
 .. list-table::
@@ -2132,6 +2132,9 @@ Revision history
      - Replays send their backlog in their first two records and the framer
        serves the highest credit first (`Replay slots`_, `Framer`_), the sync
        start lies three frames earlier (`Correlator`_), and a lane reset
-       clears the lane's write index (`Rings`_). Laid out from the sources at
-       both levels, at commit 6c27e79, in run release_1_2: crx_core SIGNOFF
-       PASS, crx_chip not signed off (gatesim).
+       clears the lane's write index (`Rings`_). The root clock gates are
+       open while the core reset is held (`Capture enable and disable`_).
+       Release 1.2 at commit 6bc9c23, laid out from the sources at both
+       levels in run release_1_2b: crx_core SIGNOFF PASS, crx_chip SIGNOFF
+       OPEN on its routing tool row only. Its run record gives the verdicts
+       and figures of both levels.

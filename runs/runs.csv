@@ -83,3 +83,7 @@ release_1_1b,crx_core,sign-off (release 1.0),0.389,0.000,0.089,,0,802311,36888,2
 release_1_1b,crx_chip,sign-off (release 1.0),1.495,0.000,0.020,,0,95938,2916,2026-12-23 10:46,a96ef84,"same clone: SIGNOFF OPEN crx_chip, 30 passed, open only on its routing tool row; 22 steps of make signoff passed"
 release_1_2,crx_core,sign-off,0.263,0.000,0.082,2,0,809350,38416,2026-12-24 01:20,6c27e79,"clean clone of 6c27e79: make signoff SIGNOFF_ARGS=--record; SIGNOFF PASS crx_core, 28 passed"
 release_1_2,crx_chip,sign-off,1.287,0.000,0.015,,0,97099,2915,2026-12-24 02:05,6c27e79,"same clone: SIGNOFF FAIL crx_chip, 28 passed, failed gatesim (9 of 24 gate-level runs from seed1, counters not reset), open on routing; 21 of 22 steps of make signoff passed"
+release_1_2a,crx_core,sign-off,0.333,0.000,0.100,0,0,817560,38386,2026-12-24 04:24,1ed45cc,"clean clone of 1ed45cc: make signoff SIGNOFF_ARGS=--record; SIGNOFF PASS crx_core, 28 passed; global route without overflow"
+release_1_2a,crx_chip,sign-off,1.433,0.000,0.089,,0,97261,2908,2026-12-24 04:55,1ed45cc,"same clone: SIGNOFF FAIL crx_chip, 28 passed, failed only on the pending row crx_chip:gatesim with nothing under it (96 of 96 gate-level runs pass), open on routing; 21 of 22 steps"
+release_1_2b,crx_core,sign-off,0.333,0.000,0.100,0,0,817560,38386,2026-12-24 05:36,6bc9c23,"clean clone of 6bc9c23: make signoff SIGNOFF_ARGS=--record; SIGNOFF PASS crx_core, 28 passed"
+release_1_2b,crx_chip,sign-off,1.433,0.000,0.089,,0,97261,2908,2026-12-24 06:07,6bc9c23,"same clone: SIGNOFF OPEN crx_chip, 29 passed, open only on its routing tool row; 22 of 22 steps of make signoff passed in 69 min"
