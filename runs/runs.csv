@@ -87,3 +87,5 @@ release_1_2a,crx_core,sign-off,0.333,0.000,0.100,0,0,817560,38386,2026-12-24 04:
 release_1_2a,crx_chip,sign-off,1.433,0.000,0.089,,0,97261,2908,2026-12-24 04:55,1ed45cc,"same clone: SIGNOFF FAIL crx_chip, 28 passed, failed only on the pending row crx_chip:gatesim with nothing under it (96 of 96 gate-level runs pass), open on routing; 21 of 22 steps"
 release_1_2b,crx_core,sign-off,0.333,0.000,0.100,0,0,817560,38386,2026-12-24 05:36,6bc9c23,"clean clone of 6bc9c23: make signoff SIGNOFF_ARGS=--record; SIGNOFF PASS crx_core, 28 passed"
 release_1_2b,crx_chip,sign-off,1.433,0.000,0.089,,0,97261,2908,2026-12-24 06:07,6bc9c23,"same clone: SIGNOFF OPEN crx_chip, 29 passed, open only on its routing tool row; 22 of 22 steps of make signoff passed in 69 min"
+release_1_2b,crx_core,release bars,0.333,0.000,0.100,0,0,817560,38386,2026-12-24 06:31,6bc9c23,"same clone, make release: SIGNOFF PASS crx_core with --release"
+release_1_2b,crx_chip,release bars,1.433,0.000,0.089,,0,97261,2908,2026-12-24 06:57,6bc9c23,"same clone: SIGNOFF FAIL crx_chip with --release, 30 passed, failed only on its routing tool row (top_layer); record 21 of 21"

@@ -102,9 +102,8 @@ In release_1_2b, `make signoff` from a clean checkout of 6bc9c23 (69 min, 22 of 
 - crx_chip: SIGNOFF OPEN, 29 passed, open only on its routing tool row (setup +1.433 ns, hold +0.089 ns). All 96 of its gate-level
   runs pass.
 - Every project check passed.
-- CI (.ci/run with an empty HOME) passed 11 of 11 on a clean clone of 5411db9 in 21 min 43 s, with
-  another sign-off running beside it; the commits after it change views, pending rows, records and
-  documents only.
+- CI (.ci/run with an empty HOME) passed 11 of 11 on a clean clone of 1864e34 in 22 min 9 s, with
+  the release bars running beside it; the commits after it change records and documents only.
 
 Release 1.1's functional ECO (eco/, flow/crx_core/eco_mask.tcl, flow/crx_core/eco/,
 signoff/crx_core_eco.toml, signoff/crx_chip_eco.toml and the make targets eco, eco-signoff and
@@ -136,7 +135,8 @@ Open:
   runs/mutant_survivors.rst to change no output (no proof run). Chip mutant 1 of release_1_2 is
   now caught by the ring run's age trials.
 - The kit's extra rule decks are left out on crx_core, as the command does at over 10,000 cells.
-- The release bars (`make release`) were not run on release 1.2.
+- Release bars (`make release` in the clone of release_1_2b): crx_core SIGNOFF PASS; crx_chip
+  SIGNOFF FAIL only on its routing tool row, which the bars do not allow to stay open (30 passed).
 
 Known limits of the design are listed in doc/integration.rst.
 
