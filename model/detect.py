@@ -72,12 +72,14 @@ def sync_start(frame, length, count):
     The newest decision takes frames n and n-2, the oldest n-4(L-1) and
     n-4(L-1)-2. A phase samples each symbol from its first sample to about
     three frames into it, so the start is n - 4L + 2 moved back by three
-    frames, n - 4L - 1. A history that holds exactly L decisions since its
-    reset keeps n - 4L + 2, the oldest frame it has seen.
+    frames, n - 4L - 1, but never before the lane's first frame after a
+    reset. A history that holds exactly L decisions since its reset made
+    its first decision in frame 2 to 5, so n - 4L - 1 is then frame 0 or
+    earlier and the start is frame 0.
     """
     if count > length:
         return (frame - 4 * length - 1) % RING_FRAMES
-    return (frame - 4 * length + 2) % RING_FRAMES
+    return 0
 
 
 def global_bin(pipe, lane, k):

@@ -294,8 +294,9 @@ module crx_detect #(
   assign s3_kill = lane_hold[s3_bin[4:3]];
 
   // the detecting phase may sample a symbol up to three frames after it begins, so the sync start
-  // moves three frames back; a history that holds only SYNC_LENGTH decisions since its reset keeps
-  // the later start, which is never before the first frame written after the reset
+  // moves three frames back. A history that holds only SYNC_LENGTH decisions began within the
+  // lane's first six frames after the reset, where that start is frame 0 or earlier, so it takes
+  // frame 0, the first frame written since the reset.
   logic early_start;
 
   assign early_start = state_rd[28:24] >= length_q;
@@ -326,7 +327,7 @@ module crx_detect #(
       state_wr_data <= '0;
     end
     s4_bin <= s3_bin;
-    s4_start <= early_start ? s3_start - 7'd3 : s3_start;
+    s4_start <= early_start ? s3_start - 7'd3 : 7'd0;
     s4_mag <= s3_mag;
   end
 
