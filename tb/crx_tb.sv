@@ -143,6 +143,8 @@ module crx_tb;
 
   // first records checked against their packet's sync word
   bit sync_watch = 1'b0;
+  // and also against the lane's time base
+  bit first_watch = 1'b0;
 
   task automatic fail(input string message);
     errors++;
@@ -2156,6 +2158,7 @@ module crx_tb;
 `include "tb/crx_tb_mask.svh"
 `include "tb/crx_tb_stagger.svh"
 `include "tb/crx_tb_sync_start.svh"
+`include "tb/crx_tb_sync_first.svh"
 `include "tb/crx_tb_reset_live.svh"
 
   // Each run starts from an initial block of its own. The simulator then compiles the runs as
@@ -2182,10 +2185,12 @@ module crx_tb;
   initial begin
     wait (run_started);
     if (test_name == "channelizer") begin
-      watchdog_extra_ns = 4000000.0 + 1500.0;
+      watchdog_extra_ns = 4000000.0 + 2500000.0 + 3000.0;
       run_channelizer();
       restart_as_at_time_zero("sync_start");
       run_sync_start();
+      restart_as_at_time_zero("sync_first");
+      run_sync_first();
       run_ended = 1'b1;
     end
   end
@@ -2313,6 +2318,14 @@ module crx_tb;
 
   initial begin
     wait (run_started);
+    if (test_name == "sync_first") begin
+      run_sync_first();
+      run_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
     if (test_name == "reset_live") begin
       run_reset_live();
       run_ended = 1'b1;
@@ -2363,7 +2376,7 @@ module crx_tb;
     if (test_name inside {"spi", "host", "channelizer", "idle", "workload",
                           "merge", "ring", "resets", "adc_margin", "test_mode",
                           "lane_clear", "twin_lanes", "adc_pause", "entries", "stop_lengths", "lane_stops",
-                          "staggered", "sync_start", "reset_live"}) begin
+                          "staggered", "sync_start", "sync_first", "reset_live"}) begin
       run_started = 1'b1;
       wait (run_ended);
     end else begin

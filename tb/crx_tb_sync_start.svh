@@ -44,6 +44,7 @@
       fail($sformatf("replay of packet %0d (bin %0d, sync phase %0d): first frame stands %0d ADC samples before the sync word's first sample, at most %0d allowed",
                      packet, s_bin[slot], phase, -offset, SYNC_EARLY));
     end
+    if (first_watch) first_record(lane, packet, start, first_sample, offset);
   endtask
 
   // Each round plays the case one ADC sample later against the lanes' frame grids, so that over 32
