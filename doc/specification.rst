@@ -1022,13 +1022,14 @@ n - 4(SYNC_LENGTH - 1) and two before that. Frame j stands for the signal
 about 8j + 8 x TAPS samples into the lane, and the detecting phase can sample
 each symbol anywhere from its first sample to 23 samples into it. The sync
 start is therefore three frames before the older frame of the oldest
-decision, (n - 4 x SYNC_LENGTH - 1) mod 128, which stands 1 to 31 samples
-before the first sample of the sync word. With SYNC_LENGTH = 24 the sync start
-is 97 frames old when the detection is made. A history that holds exactly
-SYNC_LENGTH decisions since its reset gives (n - 4 x SYNC_LENGTH + 2) mod 128
-instead, the oldest frame that it has seen. Because each counted decision
-needed two samples accepted since the reset, no sync start lies before the
-first frame written after a reset.
+decision, (n - 4 x SYNC_LENGTH - 1) mod 128, but never before the lane's first
+frame after a reset. It stands 1 to 31 samples before the first sample of the
+sync word. With SYNC_LENGTH = 24 the sync start is 97 frames old when the
+detection is made. A history that holds exactly SYNC_LENGTH decisions since
+its reset made its first decision in frame 2 to 5, so n - 4 x SYNC_LENGTH - 1
+is frame 0 or earlier, and its sync start is frame 0. A packet whose sync word
+begins in the lane's first frames after a reset is therefore replayed from
+frame 0, which stands 8 x TAPS samples into the lane.
 
 A zero sample gives the decision 0, and a silent lane makes all decisions 0.
 The sync pattern therefore resets to the mixed word 24'h89BED6, which has 10
@@ -1915,7 +1916,11 @@ it belongs to.
        three lanes. sync_start: one packet a lane in bins 2, 29 and 39,
        played 32 times a sample apart against the frame grid, each first
        replayed frame at most 4 ADC samples after the first sample of the
-       sync word and at most 40 before it.
+       sync word and at most 40 before it. sync_first: the same packets
+       played 32 times, capture switched on before lane 0's packet and lane
+       resets of lanes 1 and 2 released before theirs, so that each sync
+       word begins at lane sample 8 x TAPS + 4 to 8 x TAPS + 35, with the
+       same limits on each first record.
    * - merge
      - a packet on the Nyquist frequency between two lanes takes one slot,
        an edge-channel packet is flagged, a packet seen in three bins ends
