@@ -560,6 +560,23 @@ must fail on a copy of the DEF with a wire moved to TopMetal1 and on one with
 a via it cannot read. On release_1_0 it passed, and no routed net of
 crx_chip lies above Metal5.
 
+Release 1.3
+===========
+
+Release 1.3 changes the sync start of the first detection after a reset and
+is laid out again from the sources at both levels. Pins, pad order, die,
+registers and the record format are those of release 1.2, and ID still reads
+0xC0A2. What a host sees: a packet whose sync word begins in a lane's first
+frames after capture is enabled or after a lane reset is replayed from frame
+0 of the lane, which stands 8 x TAPS samples into the lane and at or before
+the first sample of the sync word. In release 1.2 such a replay could start
+at frame 1 to 3, up to 16 ADC samples into the sync word. Replays of every
+other packet are unchanged.
+
+crx_core's and crx_chip's GDS, netlists, parasitics and hand-off views are
+new. The sign-off run of release 1.3 from a clean checkout has not yet been
+made, so its verdicts and figures are not given here.
+
 Release 1.2
 ===========
 

@@ -87,6 +87,21 @@ the capture slack is given for the I flops on the rising edge and the Q flops on
 
 ## Status
 
+Release 1.3 is in progress on main. From 78334d7 on, the detection pipes give the first detection
+of a symbol phase after capture is enabled or after a lane reset the sync start frame 0, so that a
+packet whose sync word begins in a lane's first frames is replayed from at or before the first
+sample of its sync word (Euporie-CRX Specification, section Correlator). The channelizer run's new
+part sync_first fails on the sources before the mend (19 of 96 first records late by 5 to 19
+samples) and passes after it, and the detection unit vectors, generated again from the reference
+model, fail 4 of 6 cases on the sources before the mend. Both levels are laid out again from these
+sources, and views/ and the pictures come from that layout (8f1c932). crx_core's global route of
+it ends with 2 tracks of overflow, listed in signoff/pending. The sign-off command run on crx_core
+of that layout in the working build (not a clean clone, 2f85c67) passed 29 checks and failed only
+its record, against release_1_2b's recorded figures (setup +0.687 ns against +0.333 ns, hold
++0.101 ns). The clean `make signoff` of release 1.3, which renews the record and signs off both
+levels, has not yet been run to its end, so release 1.3 is not signed off. The figures in the
+tables above and below are release_1_2b's, of commit 6bc9c23's layout.
+
 Release 1.2 is commit 6bc9c23 (runs/release_1_2b.rst). It mends three faults of the replays: four
 replays granted close together replayed below twice real time (a replay now sends its backlog in
 its first two records, and the framer serves the highest credit first), a replay started up to 23
@@ -128,6 +143,10 @@ Closed:
 - crx_core's global route ends without overflow.
 
 Open:
+- Release 1.3: the clean `make signoff` and the release bars of both levels on the mended sources,
+  and the README's and records' figures from that run.
+- crx_core's global route of release 1.3's sources ends with 2 tracks of overflow on two Metal2
+  gcell edges at its west edge; detailed routing ends clean (signoff/pending).
 - crx_chip:routing:top_layer (tool row): the routing check counts the chip's ports on the bond
   pads' TopMetal2; flow/check_signal_layers.py stands in and finds no routed net above Metal5.
   Tried again with the command's version 1.6d in release_1_2b: unchanged.
