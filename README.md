@@ -100,7 +100,9 @@ of that layout in the working build (not a clean clone, 2f85c67) passed 29 check
 its record, against release_1_2b's recorded figures (setup +0.687 ns against +0.333 ns, hold
 +0.101 ns). The clean `make signoff` of release 1.3, which renews the record and signs off both
 levels, has not yet been run to its end, so release 1.3 is not signed off. The figures in the
-tables above and below are release_1_2b's, of commit 6bc9c23's layout.
+tables above and below are release_1_2b's, of commit 6bc9c23's layout. CI (.ci/run with an empty
+HOME) passed 11 of 11 on a clean clone of 8ae55c5 in 27 min, beside the start of that run; the
+commits after 8ae55c5 change records and documents only.
 
 Release 1.2 is commit 6bc9c23 (runs/release_1_2b.rst). It mends three faults of the replays: four
 replays granted close together replayed below twice real time (a replay now sends its backlog in
