@@ -568,8 +568,9 @@ is laid out again from the sources at both levels. Pins, pad order, die,
 registers and the record format are those of release 1.2, and ID still reads
 0xC0A2. What a host sees: a packet whose sync word begins in a lane's first
 frames after capture is enabled or after a lane reset is replayed from frame
-0 of the lane, which stands 8 x TAPS samples into the lane and at or before
-the first sample of the sync word. In release 1.2 such a replay could start
+0 of the lane, which stands 8 x TAPS samples into the lane, at or before the
+first sample of a sync word that begins there or later and up to 23 samples
+into one that begins earlier. In release 1.2 such a replay could start
 at frame 1 to 3, up to 16 ADC samples into the sync word. Replays of every
 other packet are unchanged.
 
@@ -589,7 +590,8 @@ format are those of release 1.1, and ID still reads 0xC0A2. What a host sees:
   that a record of 64 samples follows whenever 64 samples are available. A
   record shorter than 64 is therefore not always the last of its replay.
 - A replay starts three frames earlier than in release 1.1, from 1 to 31 ADC
-  samples before the first sample of the sync word.
+  samples before the first sample of the sync word, except in a lane's first
+  frames after a reset (section Release 1.3).
 - From the second cycle of a lane reset on, the lane's write index is 0, so
   an aborted record taken before the lane's first new frame carries live
   index 0.

@@ -1024,12 +1024,15 @@ each symbol anywhere from its first sample to 23 samples into it. The sync
 start is therefore three frames before the older frame of the oldest
 decision, (n - 4 x SYNC_LENGTH - 1) mod 128, but never before the lane's first
 frame after a reset. It stands 1 to 31 samples before the first sample of the
-sync word. With SYNC_LENGTH = 24 the sync start is 97 frames old when the
-detection is made. A history that holds exactly SYNC_LENGTH decisions since
-its reset made its first decision in frame 2 to 5, so n - 4 x SYNC_LENGTH - 1
-is frame 0 or earlier, and its sync start is frame 0. A packet whose sync word
-begins in the lane's first frames after a reset is therefore replayed from
-frame 0, which stands 8 x TAPS samples into the lane.
+sync word, except that a sync word that begins less than 8 x TAPS samples
+into the lane is replayed from frame 0, up to 23 samples into it. With
+SYNC_LENGTH = 24 the sync start is 97 frames old when the detection is made.
+A history that holds exactly SYNC_LENGTH decisions since its reset made its
+first decision in frame 2 to 5, so n - 4 x SYNC_LENGTH - 1 is frame 0 or
+earlier, and its sync start is frame 0, which stands 8 x TAPS samples into
+the lane. Frame 0 is the first frame that the lane writes after the reset, so
+no replay starts earlier, and the detecting phase can sample the first symbol
+of a sync word up to 23 samples into it.
 
 A zero sample gives the decision 0, and a silent lane makes all decisions 0.
 The sync pattern therefore resets to the mixed word 24'h89BED6, which has 10

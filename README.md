@@ -89,8 +89,10 @@ the capture slack is given for the I flops on the rising edge and the Q flops on
 
 Release 1.3 is in progress on main. From 78334d7 on, the detection pipes give the first detection
 of a symbol phase after capture is enabled or after a lane reset the sync start frame 0, so that a
-packet whose sync word begins in a lane's first frames is replayed from at or before the first
-sample of its sync word (Euporie-CRX Specification, section Correlator). The channelizer run's new
+packet whose sync word begins in a lane's first frames is replayed from frame 0 of the lane, which
+stands 8 x TAPS samples into the lane, at or before the first sample of a sync word that begins
+there or later and up to 23 samples into one that begins earlier (Euporie-CRX Specification,
+section Correlator). The channelizer run's new
 part sync_first fails on the sources before the mend (19 of 96 first records late by 5 to 19
 samples) and passes after it, and the detection unit vectors, generated again from the reference
 model, fail 4 of 6 cases on the sources before the mend. Both levels are laid out again from these
