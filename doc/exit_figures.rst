@@ -1,6 +1,6 @@
-.. Written by verify/exit_figures.py from the reports of release_1_2b (6bc9c23).
+.. Written by verify/exit_figures.py from the reports of release_1_3 (4c76cc8).
 
-.. list-table:: Exit-criteria figures, run release_1_2b (6bc9c23)
+.. list-table:: Exit-criteria figures, run release_1_3 (4c76cc8)
    :header-rows: 1
    :widths: 40 16 18 18 8
 
@@ -11,157 +11,157 @@
      - make target
    * - lane 0 capture setup slack, rising edge, I
      - at least 0
-     - 1.939 ns
-     - 1.980 ns
+     - 1.694 ns
+     - 1.865 ns
      - chip-clocks
    * - lane 0 capture setup slack, falling edge, Q
      - at least 0
-     - 1.838 ns
-     - 1.937 ns
+     - 1.618 ns
+     - 1.830 ns
      - chip-clocks
    * - lane 0 capture hold slack, rising edge, I
      - at least 0
-     - 1.280 ns
-     - 1.919 ns
+     - 1.553 ns
+     - 2.047 ns
      - chip-clocks
    * - lane 0 capture hold slack, falling edge, Q
      - at least 0
-     - 1.406 ns
-     - 1.968 ns
+     - 1.636 ns
+     - 2.087 ns
      - chip-clocks
    * - lane 0 data pad-to-flop spread
-     - at most 0.8 ns
-     - 0.701 ns
-     - 0.287 ns
-     - chip-clocks
-   * - lane 1 capture setup slack, rising edge, I
-     - at least 0
-     - 1.556 ns
-     - 1.792 ns
-     - chip-clocks
-   * - lane 1 capture setup slack, falling edge, Q
-     - at least 0
-     - 1.410 ns
-     - 1.727 ns
-     - chip-clocks
-   * - lane 1 capture hold slack, rising edge, I
-     - at least 0
-     - 1.684 ns
-     - 2.122 ns
-     - chip-clocks
-   * - lane 1 capture hold slack, falling edge, Q
-     - at least 0
-     - 1.881 ns
-     - 2.200 ns
-     - chip-clocks
-   * - lane 1 data pad-to-flop spread
      - at most 0.8 ns
      - 0.695 ns
      - 0.285 ns
      - chip-clocks
+   * - lane 1 capture setup slack, rising edge, I
+     - at least 0
+     - 1.368 ns
+     - 1.712 ns
+     - chip-clocks
+   * - lane 1 capture setup slack, falling edge, Q
+     - at least 0
+     - 1.309 ns
+     - 1.684 ns
+     - chip-clocks
+   * - lane 1 capture hold slack, rising edge, I
+     - at least 0
+     - 1.906 ns
+     - 2.212 ns
+     - chip-clocks
+   * - lane 1 capture hold slack, falling edge, Q
+     - at least 0
+     - 1.982 ns
+     - 2.250 ns
+     - chip-clocks
+   * - lane 1 data pad-to-flop spread
+     - at most 0.8 ns
+     - 0.694 ns
+     - 0.284 ns
+     - chip-clocks
    * - lane 2 capture setup slack, rising edge, I
      - at least 0
-     - 1.941 ns
-     - 1.964 ns
+     - 2.090 ns
+     - 2.028 ns
      - chip-clocks
    * - lane 2 capture setup slack, falling edge, Q
      - at least 0
-     - 1.838 ns
-     - 1.921 ns
+     - 2.073 ns
+     - 2.018 ns
      - chip-clocks
    * - lane 2 capture hold slack, rising edge, I
      - at least 0
-     - 1.214 ns
-     - 1.914 ns
+     - 1.049 ns
+     - 1.841 ns
      - chip-clocks
    * - lane 2 capture hold slack, falling edge, Q
      - at least 0
-     - 1.415 ns
-     - 1.995 ns
+     - 1.153 ns
+     - 1.887 ns
      - chip-clocks
    * - lane 2 data pad-to-flop spread
      - at most 0.8 ns
-     - 0.698 ns
-     - 0.286 ns
+     - 0.695 ns
+     - 0.285 ns
      - chip-clocks
    * - host_d[0] output delay
      -
-     - 7.337 to 7.657 ns
-     - 2.841 to 3.231 ns
+     - 7.190 to 7.608 ns
+     - 2.779 to 3.199 ns
      - chip-clocks
    * - host_d[1] output delay
      -
-     - 7.251 to 7.542 ns
-     - 2.816 to 3.180 ns
+     - 7.218 to 7.490 ns
+     - 2.792 to 3.163 ns
      - chip-clocks
    * - host_d[2] output delay
      -
-     - 7.248 to 7.548 ns
-     - 2.815 to 3.187 ns
+     - 7.175 to 7.488 ns
+     - 2.776 to 3.161 ns
      - chip-clocks
    * - host_d[3] output delay
      -
-     - 7.198 to 7.447 ns
-     - 2.789 to 3.148 ns
+     - 7.108 to 7.513 ns
+     - 2.752 to 3.168 ns
      - chip-clocks
    * - host_d[4] output delay
      -
-     - 7.137 to 7.549 ns
-     - 2.764 to 3.197 ns
+     - 7.066 to 7.640 ns
+     - 2.736 to 3.215 ns
      - chip-clocks
    * - host_d[5] output delay
      -
-     - 7.115 to 7.467 ns
-     - 2.762 to 3.157 ns
+     - 7.088 to 7.481 ns
+     - 2.735 to 3.153 ns
      - chip-clocks
    * - host_d[6] output delay
      -
-     - 7.116 to 7.413 ns
-     - 2.752 to 3.139 ns
+     - 6.926 to 7.274 ns
+     - 2.680 to 3.075 ns
      - chip-clocks
    * - host_d[7] output delay
      -
-     - 7.195 to 7.469 ns
-     - 2.788 to 3.148 ns
+     - 6.902 to 7.293 ns
+     - 2.672 to 3.081 ns
      - chip-clocks
    * - host_clk_out output delay
      -
-     - 7.095 to 7.664 ns
-     - 2.746 to 3.187 ns
+     - 7.329 to 7.585 ns
+     - 2.802 to 3.196 ns
      - chip-clocks
    * - host port spread of the nine delays
      - at most 1.0 ns
-     - 0.569 ns
-     - 0.485 ns
+     - 0.738 ns
+     - 0.543 ns
      - chip-clocks
    * - lane 0 ADC tree insertion and skew
      - at most 3.5 and 0.5 ns
-     - 2.256, 0.130 ns
-     - 0.997, 0.057 ns
+     - 1.983, 0.112 ns
+     - 0.870, 0.053 ns
      - chip-clocks
    * - lane 1 ADC tree insertion and skew
      - at most 3.5 and 0.5 ns
-     - 1.850, 0.206 ns
-     - 0.794, 0.089 ns
+     - 1.632, 0.099 ns
+     - 0.705, 0.047 ns
      - chip-clocks
    * - lane 2 ADC tree insertion and skew
      - at most 3.5 and 0.5 ns
-     - 2.328, 0.219 ns
-     - 1.004, 0.089 ns
+     - 2.485, 0.114 ns
+     - 1.075, 0.051 ns
      - chip-clocks
    * - core tree insertion and skew from the core_clk pad, flat
      - at most 3.5 and 0.7 ns
-     - 3.391, 0.353 ns
-     - 1.496, 0.174 ns
+     - 3.445, 0.475 ns
+     - 1.460, 0.177 ns
      - flat-timing
    * - crx_core's own tree insertion and skew
      - at most 2.0 and 0.35 ns
-     - 1.864, 0.286 ns
-     - 0.811, 0.127 ns
+     - 1.816, 0.321 ns
+     - 0.778, 0.130 ns
      - core-clocks
    * - idle and full-load standard-cell power, typical
      -
-     - 5.28 and 57.79 mW
+     - 5.25 and 57.75 mW
      -
      - power
    * - idle over full-load standard-cell power

@@ -90,3 +90,7 @@ release_1_2b,crx_chip,sign-off,1.433,0.000,0.089,,0,97261,2908,2026-12-24 06:07,
 release_1_2b,crx_core,release bars,0.333,0.000,0.100,0,0,817560,38386,2026-12-24 06:31,6bc9c23,"same clone, make release: SIGNOFF PASS crx_core with --release"
 release_1_2b,crx_chip,release bars,1.433,0.000,0.089,,0,97261,2908,2026-12-24 06:57,6bc9c23,"same clone: SIGNOFF FAIL crx_chip with --release, 30 passed, failed only on its routing tool row (top_layer); record 21 of 21"
 rel13_working_core,crx_core,sign-off,0.687,0.000,0.101,2,0,,37659,2026-12-24 11:40,2f85c67 (working build),"make chip-fill then make signoff-core in the working build, not a clean clone: SIGNOFF FAIL crx_core, 29 passed, failed only on record (setup 0.687 against the recorded 0.333 of release_1_2b); global route overflow 2 tracks on Metal2; the bench did not yet hold the sync_first part"
+release_1_3,crx_core,sign-off,0.687,0.000,0.101,2,0,818884,37659,2026-12-24 16:18,4c76cc8,"clean clone of 4c76cc8: make signoff SIGNOFF_ARGS=--record; SIGNOFF PASS crx_core, 28 passed; global route overflow 2 tracks on Metal2 (pending)"
+release_1_3,crx_chip,sign-off,1.326,0.000,0.029,,0,97029,2908,2026-12-24 16:50,4c76cc8,"same clone: SIGNOFF OPEN crx_chip, 29 passed, open only on its routing tool row; 22 of 22 steps of make signoff passed in 74 min"
+release_1_3,crx_core,release bars,0.687,0.000,0.101,2,0,818884,37659,2026-12-24 17:18,4c76cc8,"same clone, make release: SIGNOFF PASS crx_core with --release, 29 passed, record 20 of 20"
+release_1_3,crx_chip,release bars,1.326,0.000,0.029,,0,97029,2908,2026-12-24 17:52,4c76cc8,"same clone: SIGNOFF FAIL crx_chip with --release, 30 passed, failed only on its routing tool row (top_layer); record 21 of 21"

@@ -5,19 +5,19 @@ crx_chip,bench_cycles,35364
 crx_chip,bench_idle_end_ns,60510
 crx_chip,bench_idle_start_ns,20510
 crx_chip,bench_replay_speed,2
-crx_chip,cell_area_um2,97260.9
+crx_chip,cell_area_um2,97028.7
 crx_chip,core_area_um2,3.31626e+06
 crx_chip,die_area_um2,6.3504e+06
-crx_chip,excepted_endpoints,2155
+crx_chip,excepted_endpoints,2157
 crx_chip,exceptions,26
-crx_chip,hold_slack_ns,0.088638
+crx_chip,hold_slack_ns,0.028589
 crx_chip,max_delays_ns,82.352
 crx_chip,period_ns,7.352
-crx_chip,power_mw,91.991
-crx_chip,setup_slack_ns,1.43312
+crx_chip,power_mw,91.9577
+crx_chip,setup_slack_ns,1.32564
 crx_chip,synth_cells,2908
-crx_chip,timed_endpoints,5234
-crx_chip,wire_length_um,384671
+crx_chip,timed_endpoints,5235
+crx_chip,wire_length_um,387831
 crx_chip_eco,bench_activity_end_ns,323367
 crx_chip_eco,bench_activity_start_ns,63371
 crx_chip_eco,bench_cycles,35364
@@ -43,18 +43,18 @@ crx_core,bench_cycles,35364
 crx_core,bench_idle_end_ns,60510
 crx_core,bench_idle_start_ns,20510
 crx_core,bench_replay_speed,2
-crx_core,cell_area_um2,817560
+crx_core,cell_area_um2,818884
 crx_core,core_area_um2,2.42323e+06
 crx_core,die_area_um2,2.802e+06
 crx_core,excepted_endpoints,0
 crx_core,exceptions,3
-crx_core,hold_slack_ns,0.099879
+crx_core,hold_slack_ns,0.100667
 crx_core,period_ns,7.352
-crx_core,power_mw,75.2269
-crx_core,setup_slack_ns,0.333308
-crx_core,synth_cells,38386
-crx_core,timed_endpoints,33258
-crx_core,wire_length_um,2.85811e+06
+crx_core,power_mw,75.2546
+crx_core,setup_slack_ns,0.68678
+crx_core,synth_cells,37659
+crx_core,timed_endpoints,33252
+crx_core,wire_length_um,2.84854e+06
 crx_core_eco,bench_activity_end_ns,323367
 crx_core_eco,bench_activity_start_ns,63371
 crx_core_eco,bench_cycles,35364
