@@ -549,7 +549,8 @@ failure is listed in the pending list as the tool row
 crx_chip:routing:top_layer, and crx_chip therefore ends in SIGNOFF OPEN rather
 than PASS. The row stays, because the ports cannot move off the bond pads.
 It was tried again with version 1.6d of the sign-off command in release_1_0,
-and on release 1.1's chip in release_1_1b, with the same result.
+on release 1.1's chip in release_1_1b, and on release 1.3's chip in
+release_1_3, with the same result.
 
 flow/check_signal_layers.py stands in for the check. ``make
 chip-signal-layers`` runs it on the routed chip DEF with Metal5 as the top
@@ -557,7 +558,7 @@ layer, and it fails on any routed wire or via of a signal or clock net above
 Metal5, taking each via's top layer from the technology LEF and the DEF's own
 vias. The ports are reported apart. Its test runs in the same target and
 must fail on a copy of the DEF with a wire moved to TopMetal1 and on one with
-a via it cannot read. On release_1_0 it passed, and no routed net of
+a via it cannot read. On release_1_3 it passed, and no routed net of
 crx_chip lies above Metal5.
 
 Release 1.3
@@ -570,13 +571,17 @@ registers and the record format are those of release 1.2, and ID still reads
 frames after capture is enabled or after a lane reset is replayed from frame
 0 of the lane, which stands 8 x TAPS samples into the lane, at or before the
 first sample of a sync word that begins there or later and up to 23 samples
-into one that begins earlier. In release 1.2 such a replay could start
-at frame 1 to 3, up to 16 ADC samples into the sync word. Replays of every
-other packet are unchanged.
+into one that begins earlier. In release 1.2 such a replay could start up
+to three frames later (in the bench at TAPS = 3, up to 19 ADC samples into
+the sync word). Replays of every other packet are unchanged.
 
 crx_core's and crx_chip's GDS, netlists, parasitics and hand-off views are
-new. The sign-off run of release 1.3 from a clean checkout has not yet been
-made, so its verdicts and figures are not given here.
+new. The run that built both levels from a clean checkout of commit 4c76cc8
+and ran the sign-off command on each, release_1_3, is recorded in
+runs/release_1_3.rst: crx_core SIGNOFF PASS, crx_chip SIGNOFF OPEN on its
+routing tool row only. In the release bars (``make release`` in the same
+clone) crx_core passed and crx_chip failed only on that tool row, which the
+bars do not allow to stay open.
 
 Release 1.2
 ===========
@@ -649,7 +654,7 @@ Open items
 ==========
 
 - crx_chip:routing:top_layer, the tool row described in `Routing tool row`_.
-- Mutants that survive the bench in release_1_2b's draws: crx_core's 3 and 18
+- Mutants that survive the bench in release_1_3's draws: crx_core's 3 and 18
   and crx_chip's 5, 93 and 95, argued in runs/mutant_survivors.rst to change
   no output. No proof was run for them.
 - The kit's extra rule decks are left out on crx_core, as at a release. They

@@ -2034,8 +2034,8 @@ Measured results
 
 The figures below come from release_1_0: ``make signoff`` from a clean
 checkout of commit c7daedf, the commit of release 1.0, which gave the same
-figures as the earlier run make_signoff_2. The figures of release 1.2 are in
-the README and in its run record, release_1_2b. They use the sign-off command's extraction, at the slow corner for
+figures as the earlier run make_signoff_2. The figures of release 1.3 are in
+the README and in its run record, release_1_3. They use the sign-off command's extraction, at the slow corner for
 setup and at the fast corner for hold. The targets are the specification's.
 
 .. list-table::
@@ -2146,3 +2146,11 @@ Revision history
        levels in run release_1_2b: crx_core SIGNOFF PASS, crx_chip SIGNOFF
        OPEN on its routing tool row only. Its run record gives the verdicts
        and figures of both levels.
+   * - 1.3
+     - The first detection of a symbol phase after a reset takes the lane's
+       first frame as its sync start (`Correlator`_), and the Correlator
+       section states the replay start of a sync word that begins before
+       frame 0's point. Release 1.3 at commit 4c76cc8, laid out from the
+       sources at both levels in run release_1_3: crx_core SIGNOFF PASS,
+       crx_chip SIGNOFF OPEN on its routing tool row only. Its run record
+       gives the verdicts and figures of both levels.

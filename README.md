@@ -22,89 +22,93 @@ versions, in [tools/README.rst](tools/README.rst).
 ## Targets and results
 
 Each figure names its run; the records are in runs/ (runs/runs.csv and a record of each deciding
-run). Unless a row says otherwise, the figures come from release_1_2b (runs/release_1_2b.rst):
-`make signoff SIGNOFF_ARGS=--record` from a clean checkout of 6bc9c23, with an empty build folder
+run). Unless a row says otherwise, the figures come from release_1_3 (runs/release_1_3.rst):
+`make signoff SIGNOFF_ARGS=--record` from a clean checkout of 4c76cc8, with an empty build folder
 and HOME. Layout figures are at the slow corner (1.08 V, 125 C) with 5% OCV, and hold at the fast
 corner (1.32 V, -40 C), unless a row says otherwise.
 
 | target (specification) | measured | run |
 |---|---|---|
-| core_clk 136 MHz, setup at slow, both modes | crx_core +0.333 ns, crx_chip +1.433 ns (sign-off); flat over both levels +0.568 ns | sign-off of each level; `make flat-timing` |
-| hold at fast, both modes | crx_core +0.100 ns, crx_chip +0.089 ns (sign-off); flat +0.086 ns func and shift | same |
-| core tree: insertion 3.5 ns from the pad, skew 0.7 ns, flat | 3.391 ns and 0.353 ns at slow, 1.496 ns and 0.174 ns at fast; crx_core's own tree 1.864 ns and 0.286 ns against its budget of 2.0 ns and 0.35 ns | `make flat-timing`; `make core-clocks` |
+| core_clk 136 MHz, setup at slow, both modes | crx_core +0.687 ns, crx_chip +1.326 ns (sign-off); flat over both levels +0.685 ns | sign-off of each level; `make flat-timing` |
+| hold at fast, both modes | crx_core +0.101 ns, crx_chip +0.029 ns (sign-off); flat +0.065 ns func and shift | same |
+| core tree: insertion 3.5 ns from the pad, skew 0.7 ns, flat | 3.445 ns and 0.475 ns at slow, 1.460 ns and 0.177 ns at fast; crx_core's own tree 1.816 ns and 0.321 ns against its budget of 2.0 ns and 0.35 ns | `make flat-timing`; `make core-clocks` |
 | ADC trees, data spread, capture slack, host port spread, SPI | every figure within its target, at both corners | exit-criteria table below; `make chip-clocks chip-spi-timing` |
-| idle standard-cell power at most 15% of full load | 9.1% (5.28 mW against 57.79 mW at typical) | `make power` |
-| square core at 53% utilization, computed flat | 53.27% on a core of 1820.16 x 1821.96 um (within 0.5 points) | `make flat-utilization` |
+| idle standard-cell power at most 15% of full load | 9.1% (5.25 mW against 57.75 mW at typical) | `make power` |
+| square core at 53% utilization, computed flat | 53.30% on a core of 1820.16 x 1821.96 um (within 0.5 points) | `make flat-utilization` |
 | die at most 6.36e6 um2 (goal of the limits) | 6.3504e6 um2, 2.52 mm a side | sign-off goals of crx_chip |
 | signals on Metal1 to Metal5, grid on TopMetal1 and 2 | crx_core passes the routing check; crx_chip's routed nets stay within Metal5 (own check), its 54 ports sit on the bond pads' TopMetal2 (tool row) | sign-off routing; `make chip-signal-layers` |
 | static IR drop 1.5% per level | both levels pass the sign-off ir check | sign-off ir |
-| crx_core's global route without overflow | no overflow (total congestion 0 on every layer) | crx_core's flow |
+| crx_core's global route without overflow | 2 tracks over on two Metal2 gcell edges at its west edge; detailed routing clean (pending list) | crx_core's flow |
 | replay speed at least 2.0 (goal of the limits) | 2.00: the lower of the workload rounds (2.05) and the staggered arrangements (2.00) | chip bench, workload run |
-| cells (planned size about 39,800) | synthesis 38,386 (crx_core) and 2,908 (crx_chip) | sign-off size figures |
+| cells (planned size about 39,800) | synthesis 37,659 (crx_core) and 2,908 (crx_chip) | sign-off size figures |
 | mutants: 85% of 30 and 70% of 20 in control logic | crx_core 28 of 30 and 20 of 20, crx_chip 29 of 30 and 18 of 20; survivors listed under Open | sign-off mutants |
 | coverage: 90% of lines and branches | both levels pass | sign-off coverage |
 
 ### Exit-criteria figures
 
-Written by `make exit-figures` from the reports of release_1_2b (also in doc/integration.rst);
+Written by `make exit-figures` from the reports of release_1_3 (also in doc/integration.rst);
 the capture slack is given for the I flops on the rising edge and the Q flops on the falling edge.
 
-<!-- written by verify/exit_figures.py from the reports of release_1_2b (6bc9c23) -->
+<!-- written by verify/exit_figures.py from the reports of release_1_3 (4c76cc8) -->
 | figure | target | slow | fast | make target |
 |---|---|---|---|---|
-| lane 0 capture setup slack, rising edge, I | at least 0 | 1.939 ns | 1.980 ns | chip-clocks |
-| lane 0 capture setup slack, falling edge, Q | at least 0 | 1.838 ns | 1.937 ns | chip-clocks |
-| lane 0 capture hold slack, rising edge, I | at least 0 | 1.280 ns | 1.919 ns | chip-clocks |
-| lane 0 capture hold slack, falling edge, Q | at least 0 | 1.406 ns | 1.968 ns | chip-clocks |
-| lane 0 data pad-to-flop spread | at most 0.8 ns | 0.701 ns | 0.287 ns | chip-clocks |
-| lane 1 capture setup slack, rising edge, I | at least 0 | 1.556 ns | 1.792 ns | chip-clocks |
-| lane 1 capture setup slack, falling edge, Q | at least 0 | 1.410 ns | 1.727 ns | chip-clocks |
-| lane 1 capture hold slack, rising edge, I | at least 0 | 1.684 ns | 2.122 ns | chip-clocks |
-| lane 1 capture hold slack, falling edge, Q | at least 0 | 1.881 ns | 2.200 ns | chip-clocks |
-| lane 1 data pad-to-flop spread | at most 0.8 ns | 0.695 ns | 0.285 ns | chip-clocks |
-| lane 2 capture setup slack, rising edge, I | at least 0 | 1.941 ns | 1.964 ns | chip-clocks |
-| lane 2 capture setup slack, falling edge, Q | at least 0 | 1.838 ns | 1.921 ns | chip-clocks |
-| lane 2 capture hold slack, rising edge, I | at least 0 | 1.214 ns | 1.914 ns | chip-clocks |
-| lane 2 capture hold slack, falling edge, Q | at least 0 | 1.415 ns | 1.995 ns | chip-clocks |
-| lane 2 data pad-to-flop spread | at most 0.8 ns | 0.698 ns | 0.286 ns | chip-clocks |
-| host_d[0] output delay |  | 7.337 to 7.657 ns | 2.841 to 3.231 ns | chip-clocks |
-| host_d[1] output delay |  | 7.251 to 7.542 ns | 2.816 to 3.180 ns | chip-clocks |
-| host_d[2] output delay |  | 7.248 to 7.548 ns | 2.815 to 3.187 ns | chip-clocks |
-| host_d[3] output delay |  | 7.198 to 7.447 ns | 2.789 to 3.148 ns | chip-clocks |
-| host_d[4] output delay |  | 7.137 to 7.549 ns | 2.764 to 3.197 ns | chip-clocks |
-| host_d[5] output delay |  | 7.115 to 7.467 ns | 2.762 to 3.157 ns | chip-clocks |
-| host_d[6] output delay |  | 7.116 to 7.413 ns | 2.752 to 3.139 ns | chip-clocks |
-| host_d[7] output delay |  | 7.195 to 7.469 ns | 2.788 to 3.148 ns | chip-clocks |
-| host_clk_out output delay |  | 7.095 to 7.664 ns | 2.746 to 3.187 ns | chip-clocks |
-| host port spread of the nine delays | at most 1.0 ns | 0.569 ns | 0.485 ns | chip-clocks |
-| lane 0 ADC tree insertion and skew | at most 3.5 and 0.5 ns | 2.256, 0.130 ns | 0.997, 0.057 ns | chip-clocks |
-| lane 1 ADC tree insertion and skew | at most 3.5 and 0.5 ns | 1.850, 0.206 ns | 0.794, 0.089 ns | chip-clocks |
-| lane 2 ADC tree insertion and skew | at most 3.5 and 0.5 ns | 2.328, 0.219 ns | 1.004, 0.089 ns | chip-clocks |
-| core tree insertion and skew from the core_clk pad, flat | at most 3.5 and 0.7 ns | 3.391, 0.353 ns | 1.496, 0.174 ns | flat-timing |
-| crx_core's own tree insertion and skew | at most 2.0 and 0.35 ns | 1.864, 0.286 ns | 0.811, 0.127 ns | core-clocks |
-| idle and full-load standard-cell power, typical |  | 5.28 and 57.79 mW |  | power |
+| lane 0 capture setup slack, rising edge, I | at least 0 | 1.694 ns | 1.865 ns | chip-clocks |
+| lane 0 capture setup slack, falling edge, Q | at least 0 | 1.618 ns | 1.830 ns | chip-clocks |
+| lane 0 capture hold slack, rising edge, I | at least 0 | 1.553 ns | 2.047 ns | chip-clocks |
+| lane 0 capture hold slack, falling edge, Q | at least 0 | 1.636 ns | 2.087 ns | chip-clocks |
+| lane 0 data pad-to-flop spread | at most 0.8 ns | 0.695 ns | 0.285 ns | chip-clocks |
+| lane 1 capture setup slack, rising edge, I | at least 0 | 1.368 ns | 1.712 ns | chip-clocks |
+| lane 1 capture setup slack, falling edge, Q | at least 0 | 1.309 ns | 1.684 ns | chip-clocks |
+| lane 1 capture hold slack, rising edge, I | at least 0 | 1.906 ns | 2.212 ns | chip-clocks |
+| lane 1 capture hold slack, falling edge, Q | at least 0 | 1.982 ns | 2.250 ns | chip-clocks |
+| lane 1 data pad-to-flop spread | at most 0.8 ns | 0.694 ns | 0.284 ns | chip-clocks |
+| lane 2 capture setup slack, rising edge, I | at least 0 | 2.090 ns | 2.028 ns | chip-clocks |
+| lane 2 capture setup slack, falling edge, Q | at least 0 | 2.073 ns | 2.018 ns | chip-clocks |
+| lane 2 capture hold slack, rising edge, I | at least 0 | 1.049 ns | 1.841 ns | chip-clocks |
+| lane 2 capture hold slack, falling edge, Q | at least 0 | 1.153 ns | 1.887 ns | chip-clocks |
+| lane 2 data pad-to-flop spread | at most 0.8 ns | 0.695 ns | 0.285 ns | chip-clocks |
+| host_d[0] output delay |  | 7.190 to 7.608 ns | 2.779 to 3.199 ns | chip-clocks |
+| host_d[1] output delay |  | 7.218 to 7.490 ns | 2.792 to 3.163 ns | chip-clocks |
+| host_d[2] output delay |  | 7.175 to 7.488 ns | 2.776 to 3.161 ns | chip-clocks |
+| host_d[3] output delay |  | 7.108 to 7.513 ns | 2.752 to 3.168 ns | chip-clocks |
+| host_d[4] output delay |  | 7.066 to 7.640 ns | 2.736 to 3.215 ns | chip-clocks |
+| host_d[5] output delay |  | 7.088 to 7.481 ns | 2.735 to 3.153 ns | chip-clocks |
+| host_d[6] output delay |  | 6.926 to 7.274 ns | 2.680 to 3.075 ns | chip-clocks |
+| host_d[7] output delay |  | 6.902 to 7.293 ns | 2.672 to 3.081 ns | chip-clocks |
+| host_clk_out output delay |  | 7.329 to 7.585 ns | 2.802 to 3.196 ns | chip-clocks |
+| host port spread of the nine delays | at most 1.0 ns | 0.738 ns | 0.543 ns | chip-clocks |
+| lane 0 ADC tree insertion and skew | at most 3.5 and 0.5 ns | 1.983, 0.112 ns | 0.870, 0.053 ns | chip-clocks |
+| lane 1 ADC tree insertion and skew | at most 3.5 and 0.5 ns | 1.632, 0.099 ns | 0.705, 0.047 ns | chip-clocks |
+| lane 2 ADC tree insertion and skew | at most 3.5 and 0.5 ns | 2.485, 0.114 ns | 1.075, 0.051 ns | chip-clocks |
+| core tree insertion and skew from the core_clk pad, flat | at most 3.5 and 0.7 ns | 3.445, 0.475 ns | 1.460, 0.177 ns | flat-timing |
+| crx_core's own tree insertion and skew | at most 2.0 and 0.35 ns | 1.816, 0.321 ns | 0.778, 0.130 ns | core-clocks |
+| idle and full-load standard-cell power, typical |  | 5.25 and 57.75 mW |  | power |
 | idle over full-load standard-cell power | at most 15% | 9.1% |  | power |
 
 ## Status
 
-Release 1.3 is in progress on main. From 78334d7 on, the detection pipes give the first detection
-of a symbol phase after capture is enabled or after a lane reset the sync start frame 0, so that a
-packet whose sync word begins in a lane's first frames is replayed from frame 0 of the lane, which
-stands 8 x TAPS samples into the lane, at or before the first sample of a sync word that begins
-there or later and up to 23 samples into one that begins earlier (Euporie-CRX Specification,
-section Correlator). The channelizer run's new
-part sync_first fails on the sources before the mend (19 of 96 first records late by 5 to 19
+Release 1.3 is commit 4c76cc8 (runs/release_1_3.rst); the commits after it change documents and
+records only. Its detection pipes give the first detection of a symbol phase after capture is
+enabled or after a lane reset the sync start frame 0, so that a packet whose sync word begins in a
+lane's first frames is replayed from frame 0 of the lane, which stands 8 x TAPS samples into the
+lane, at or before the first sample of a sync word that begins there or later and up to 23 samples
+into one that begins earlier (Euporie-CRX Specification, section Correlator). The channelizer
+run's part sync_first fails on the sources before the mend (19 of 96 first records late by 5 to 19
 samples) and passes after it, and the detection unit vectors, generated again from the reference
 model, fail 4 of 6 cases on the sources before the mend. Both levels are laid out again from these
-sources, and views/ and the pictures come from that layout (8f1c932). crx_core's global route of
-it ends with 2 tracks of overflow, listed in signoff/pending. The sign-off command run on crx_core
-of that layout in the working build (not a clean clone, 2f85c67) passed 29 checks and failed only
-its record, against release_1_2b's recorded figures (setup +0.687 ns against +0.333 ns, hold
-+0.101 ns). The clean `make signoff` of release 1.3, which renews the record and signs off both
-levels, has not yet been run to its end, so release 1.3 is not signed off. The figures in the
-tables above and below are release_1_2b's, of commit 6bc9c23's layout. CI (.ci/run with an empty
-HOME) passed 11 of 11 on a clean clone of 8ae55c5 in 27 min, beside the start of that run; the
-commits after 8ae55c5 change records and documents only.
+sources as a new run, and views/ and the pictures come from that layout.
+
+In release_1_3, `make signoff SIGNOFF_ARGS=--record` from a clean checkout of 4c76cc8 (74 min, 22
+of 22 steps passed):
+- crx_core: SIGNOFF PASS, 28 passed (setup +0.687 ns, hold +0.101 ns).
+- crx_chip: SIGNOFF OPEN, 29 passed, open only on its routing tool row (setup +1.326 ns, hold
+  +0.029 ns). All 96 of its gate-level runs pass.
+- Every project check passed.
+- Release bars (`make release` in the same clone, 58 min): crx_core SIGNOFF PASS (29 passed,
+  record 20 of 20); crx_chip SIGNOFF FAIL only on its routing tool row, which the bars do not allow
+  to stay open (30 passed, record 21 of 21).
+- CI (.ci/run with an empty HOME) passed 11 of 11 on a clean clone of 9c07e14 in 28 min, beside
+  that run; the commits after 9c07e14 change records and documents only.
 
 Release 1.2 is commit 6bc9c23 (runs/release_1_2b.rst). It mends three faults of the replays: four
 replays granted close together replayed below twice real time (a replay now sends its backlog in
@@ -113,16 +117,10 @@ samples into the first sync symbol (the sync start is three frames earlier), and
 taken after a lane reset carried the old write index (the index clears while the lane reset is
 held). crx_core's root clock gates are now open while the core reset is held, which mended the
 gate-level runs of release_1_2 that failed from random start values. The bin mask of release 1.1
-is part of the sources, and both levels are laid out again from them as a new run. The commits
-after 6bc9c23 change records and documents only.
+is part of the sources, and both levels are laid out again from them as a new run.
 
-In release_1_2b, `make signoff` from a clean checkout of 6bc9c23 (69 min, 22 of 22 steps passed):
-- crx_core: SIGNOFF PASS, 28 passed (setup +0.333 ns, hold +0.100 ns).
-- crx_chip: SIGNOFF OPEN, 29 passed, open only on its routing tool row (setup +1.433 ns, hold +0.089 ns). All 96 of its gate-level
-  runs pass.
-- Every project check passed.
-- CI (.ci/run with an empty HOME) passed 11 of 11 on a clean clone of 1864e34 in 22 min 9 s, with
-  the release bars running beside it; the commits after it change records and documents only.
+In release_1_2b, `make signoff` from a clean checkout of 6bc9c23 passed 22 of 22 steps: crx_core
+SIGNOFF PASS, crx_chip SIGNOFF OPEN only on its routing tool row.
 
 Release 1.1's functional ECO (eco/, flow/crx_core/eco_mask.tcl, flow/crx_core/eco/,
 signoff/crx_core_eco.toml, signoff/crx_chip_eco.toml and the make targets eco, eco-signoff and
@@ -144,22 +142,25 @@ Closed:
   runs/replay_catch_up.rst.
 - crx_chip's gate-level runs from random start values (make powerup: 6 of 32 fail before the root
   gate change, none after), runs/release_1_2b.rst.
-- crx_core's global route ends without overflow.
+- The first sync start after capture on or a lane reset (part sync_first of channelizer: 19 of
+  96 first records late before, none after; detection unit vectors: 4 of 6 cases fail before),
+  runs/release_1_3.rst.
 
 Open:
-- Release 1.3: the clean `make signoff` and the release bars of both levels on the mended sources,
-  and the README's and records' figures from that run.
 - crx_core's global route of release 1.3's sources ends with 2 tracks of overflow on two Metal2
   gcell edges at its west edge; detailed routing ends clean (signoff/pending).
 - crx_chip:routing:top_layer (tool row): the routing check counts the chip's ports on the bond
   pads' TopMetal2; flow/check_signal_layers.py stands in and finds no routed net above Metal5.
-  Tried again with the command's version 1.6d in release_1_2b: unchanged.
+  Tried again with the command's version 1.6d in release_1_3: unchanged.
 - Surviving mutants: crx_core's 3 and 18 and crx_chip's 5, 93 and 95, argued in
   runs/mutant_survivors.rst to change no output (no proof run). Chip mutant 1 of release_1_2 is
   now caught by the ring run's age trials.
 - The kit's extra rule decks are left out on crx_core, as the command does at over 10,000 cells.
-- Release bars (`make release` in the clone of release_1_2b): crx_core SIGNOFF PASS; crx_chip
-  SIGNOFF FAIL only on its routing tool row, which the bars do not allow to stay open (30 passed).
+- Release bars of crx_chip (release_1_3): SIGNOFF FAIL only on its routing tool row, which the
+  bars do not allow to stay open; crx_core passes them.
+- No bench case places a sync word less than 8 x TAPS samples into a lane, where its replay
+  starts from frame 0 up to 23 samples into it; that bound rests on the Correlator section's
+  reasoning, not on a run.
 
 Known limits of the design are listed in doc/integration.rst.
 
@@ -172,7 +173,7 @@ Known limits of the design are listed in doc/integration.rst.
     make bench       # the chip bench alone
     make powerup     # the idle and spi runs from 16 random start states each
 
-A whole `make signoff` takes about 69 minutes on eight threads (release_1_2b); `SIGNOFF_ARGS=--record`
+A whole `make signoff` takes about 74 minutes on eight threads (release_1_3); `SIGNOFF_ARGS=--record`
 renews runs/signoff.csv. The other targets and the folders of the repository are listed in
 doc/integration.rst, section Building from the repository.
 
