@@ -108,7 +108,8 @@ of 22 steps passed):
   record 20 of 20); crx_chip SIGNOFF FAIL only on its routing tool row, which the bars do not allow
   to stay open (30 passed, record 21 of 21).
 - CI (.ci/run with an empty HOME) passed 11 of 11 on a clean clone of 9c07e14 in 28 min, beside
-  that run; the commits after 9c07e14 change records and documents only.
+  that run, and on a clean clone of da9e370, which holds the records of release_1_3, in 29 min;
+  the commits after da9e370 change the README only.
 
 Release 1.2 is commit 6bc9c23 (runs/release_1_2b.rst). It mends three faults of the replays: four
 replays granted close together replayed below twice real time (a replay now sends its backlog in
