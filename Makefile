@@ -56,7 +56,7 @@ place: core-place chip-place
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 signoff:
 	$(ROOT)/scripts/run_steps.sh core-gds core-views core-equivalence-routed core-clocks chip-gds chip-fill views \
-	  signoff-core signoff-chip flat-timing power chip-clocks chip-spi-timing chip-signal-layers scan-sim scan-sim-chip xcheck xcheck-netlist flat-utilization \
+	  signoff-core signoff-chip flat-timing power chip-clocks chip-spi-timing chip-signal-layers chip-wide-space scan-sim scan-sim-chip xcheck xcheck-netlist flat-utilization \
 	  views-check pad-order-check core-crossings
 
 # the exit-criteria figures of this checkout's build, as a table for the integration notes

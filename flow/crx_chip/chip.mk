@@ -58,7 +58,7 @@ CHIP_FINISH_INPUTS = $(addprefix $(CHIP_FLOW)/,finish.mk final.tcl extract.tcl) 
 
 .PHONY: chip-views chip-synth chip-floorplan chip-place chip-report chip-image chip-early FORCE \
   chip-cts chip-grt chip-route chip-final chip-gds chip-clocks chip-routed-image chip-picture chip-stage-figures chip-spi-timing \
-  chip-figures-test chip-fill chip-density
+  chip-figures-test chip-fill chip-density chip-recommended chip-wide-space
 
 $(CHIP_STAMPS)/views.sum: FORCE
 	$(call chip_stamp,$(CHIP_VIEW_INPUTS))
@@ -252,12 +252,33 @@ chip-signal-layers: $(CHIP_BUILD)/crx_chip_final.def
 	python3 $(CHIP_ROOT)/flow/check_signal_layers.py $< --top Metal5 --lef $(CHIP_PLATFORM)/lef/sg13g2_tech.lef
 	python3 $(CHIP_ROOT)/flow/test_check_signal_layers.py $< Metal5 $(CHIP_PLATFORM)/lef/sg13g2_tech.lef
 
+# the kit's rule TM2.bR on the filled layout, by the project's own check,
+# since the kit's deck misses it here (see doc/integration.rst, Physical
+# checks), then the check's own cases
+.PHONY: chip-wide-space
+chip-wide-space: $(CHIP_BUILD)/crx_chip_filled.gds
+	python3 $(CHIP_ROOT)/flow/check_wide_space.py $< --top crx_chip
+	python3 $(CHIP_ROOT)/flow/test_check_wide_space.py
+
 # the kit's density rules alone, on the filled layout
 chip-density: $(CHIP_BUILD)/crx_chip_filled.gds
 	rm -rf $(CHIP_BUILD)/density
 	python3 $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=$< --topcell=crx_chip --density_only \
 	  --density_thr=$(CHIP_THREADS) --run_dir=$(CHIP_BUILD)/density > $(CHIP_BUILD)/density.log 2>&1 || { tail $(CHIP_BUILD)/density.log; exit 1; }
 	@grep -i "total\|violation\|error" $(CHIP_BUILD)/density.log | tail -5
+
+# a probe, outside the sign-off steps: the kit's tables that hold its
+# recommended rules (TM2.bR, Pad.fR, the npn and MIM totals), with those rules
+# on, on the filled layout; the kit's runner exits 1 on any marker, and
+# drc_markers.py lists the markers rule by rule
+CHIP_RECOMMENDED_TABLES = topmetal2 pad npnsubstratetie mim
+chip-recommended: $(CHIP_BUILD)/crx_chip_filled.gds
+	rm -rf $(CHIP_BUILD)/recommended
+	python3 $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=$< --topcell=crx_chip \
+	  $(addprefix --table=,$(CHIP_RECOMMENDED_TABLES)) --mp=$(CHIP_THREADS) --run_dir=$(CHIP_BUILD)/recommended \
+	  > $(CHIP_BUILD)/recommended.log 2>&1 \
+	  || { grep -i "violat\|error" $(CHIP_BUILD)/recommended.log | tail -8; python3 $(CHIP_FLOW)/drc_markers.py $(CHIP_BUILD)/recommended; exit 1; }
+	python3 $(CHIP_FLOW)/drc_markers.py $(CHIP_BUILD)/recommended
 
 # clock and port figures at each corner, one session a corner; a figure that
 # misses its target or cannot be measured fails the target
