@@ -253,8 +253,8 @@ chip-signal-layers: $(CHIP_BUILD)/crx_chip_final.def
 	python3 $(CHIP_ROOT)/flow/test_check_signal_layers.py $< Metal5 $(CHIP_PLATFORM)/lef/sg13g2_tech.lef
 
 # the kit's rule TM2.bR on the filled layout, by the project's own check,
-# since the kit's deck misses it here (see doc/integration.rst, Physical
-# checks), then the check's own cases
+# since the kit's deck misses it here (Euporie-CRX Integration Notes,
+# section Physical checks), then the check's own cases
 .PHONY: chip-wide-space
 chip-wide-space: $(CHIP_BUILD)/crx_chip_filled.gds
 	python3 $(CHIP_ROOT)/flow/check_wide_space.py $< --top crx_chip
