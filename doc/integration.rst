@@ -484,7 +484,9 @@ Power
 
 The chip grid has rings on TopMetal1 and TopMetal2 joined to the VDD and VSS
 pads, Metal1 rails, and straps of 6 um at a pitch of 60 um, vertical on
-TopMetal1 and horizontal on TopMetal2. TopMetal1 is kept off crx_core, and
+TopMetal1 and horizontal on TopMetal2. The two rings are 10 um wide and 5 um
+apart, from 2 um outside the core to 0.76 um inside the pads' inner edge.
+TopMetal1 is kept off crx_core, and
 the TopMetal2 straps that cross it land on its TopMetal1 supply pins. Inside
 crx_core, Metal5 straps over the SRAMs reach their Metal4 supply pins. The
 static drop limit of 3% per rail is divided into 1.5% inside crx_core and 1.5%

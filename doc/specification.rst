@@ -1700,9 +1700,12 @@ logic with room. crx_core's global route was cured within its own outline
 
 The chip grid has rings on TopMetal1 and TopMetal2 joined to the VDD and VSS
 pads, Metal1 rails, and straps of 6 um at a pitch of 60 um, vertical on
-TopMetal1 and horizontal on TopMetal2. TopMetal1 is kept off crx_core, and
-the TopMetal2 straps that cross it land on its TopMetal1 pins. IOVDD and
-IOVSS exist only in the pad ring.
+TopMetal1 and horizontal on TopMetal2. The VDD and VSS rings are 10 um wide
+and 5 um apart, the kit's space for TopMetal2 lines wider than 5 um over a
+run of more than 50 um (rule TM2.bR), between 2 um outside the core and the
+pads' inner edge. TopMetal1 is kept off crx_core, and the TopMetal2 straps
+that cross it land on its TopMetal1 pins. IOVDD and IOVSS exist only in the
+pad ring.
 
 The partition of crx_core is 1700.16 x 1648.08 um. Its width is set by the
 macro rows. Each row holds two macros at the west and east edges with a
