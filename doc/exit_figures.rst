@@ -1,6 +1,6 @@
-.. Written by verify/exit_figures.py from the reports of release_1_3 (4c76cc8).
+.. Written by verify/exit_figures.py from the reports of release_1_4 (a049096).
 
-.. list-table:: Exit-criteria figures, run release_1_3 (4c76cc8)
+.. list-table:: Exit-criteria figures, run release_1_4 (a049096)
    :header-rows: 1
    :widths: 40 16 18 18 8
 

@@ -94,3 +94,8 @@ release_1_3,crx_core,sign-off,0.687,0.000,0.101,2,0,818884,37659,2026-12-24 16:1
 release_1_3,crx_chip,sign-off,1.326,0.000,0.029,,0,97029,2908,2026-12-24 16:50,4c76cc8,"same clone: SIGNOFF OPEN crx_chip, 29 passed, open only on its routing tool row; 22 of 22 steps of make signoff passed in 74 min"
 release_1_3,crx_core,release bars,0.687,0.000,0.101,2,0,818884,37659,2026-12-24 17:18,4c76cc8,"same clone, make release: SIGNOFF PASS crx_core with --release, 29 passed, record 20 of 20"
 release_1_3,crx_chip,release bars,1.326,0.000,0.029,,0,97029,2908,2026-12-24 17:52,4c76cc8,"same clone: SIGNOFF FAIL crx_chip with --release, 30 passed, failed only on its routing tool row (top_layer); record 21 of 21"
+rel14_attempt_1,crx_core,sign-off,,,,,,,,2026-12-25 21:33,a049096,"clean clone of a049096, make signoff SIGNOFF_ARGS=--record, stopped: with a partial sign-off and CI beside it the kernel killed the reader of crx_core's rtl check for want of memory (SIGNOFF FAIL crx_core on rtl, 27 passed); not used"
+release_1_4,crx_core,sign-off,0.687,0.000,0.101,2,0,818884,37659,2026-12-25 21:58,a049096,"clean clone of a049096: make signoff SIGNOFF_ARGS=--record; SIGNOFF PASS crx_core, 28 passed; global route overflow 2 tracks on Metal2 (pending)"
+release_1_4,crx_chip,sign-off,1.326,0.000,0.029,,0,97029,2908,2026-12-25 22:36,a049096,"same clone: SIGNOFF OPEN crx_chip, 29 passed, open only on its routing tool row; chip-wide-space 0 TM2.bR markers; 23 of 23 steps of make signoff passed in 64 min"
+release_1_4,crx_core,release bars,0.687,0.000,0.101,2,0,818884,37659,2026-12-25 23:04,a049096,"same clone, make release: SIGNOFF PASS crx_core with --release, 29 passed, record 20 of 20"
+release_1_4,crx_chip,release bars,1.326,0.000,0.029,,0,97029,2908,2026-12-25 23:35,a049096,"same clone: SIGNOFF FAIL crx_chip with --release, 30 passed, failed only on its routing tool row (top_layer); record 21 of 21"

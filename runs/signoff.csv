@@ -13,8 +13,8 @@ crx_chip,exceptions,26
 crx_chip,hold_slack_ns,0.028589
 crx_chip,max_delays_ns,82.352
 crx_chip,period_ns,7.352
-crx_chip,power_mw,91.9577
-crx_chip,setup_slack_ns,1.32564
+crx_chip,power_mw,91.9578
+crx_chip,setup_slack_ns,1.32567
 crx_chip,synth_cells,2908
 crx_chip,timed_endpoints,5235
 crx_chip,wire_length_um,387831
