@@ -551,8 +551,8 @@ failure is listed in the pending list as the tool row
 crx_chip:routing:top_layer, and crx_chip therefore ends in SIGNOFF OPEN rather
 than PASS. The row stays, because the ports cannot move off the bond pads.
 It was tried again with version 1.6d of the sign-off command in release_1_0,
-on release 1.1's chip in release_1_1b, and on release 1.3's chip in
-release_1_3, with the same result.
+on release 1.1's chip in release_1_1b, on release 1.3's chip in
+release_1_3, and on release 1.4's chip in release_1_4, with the same result.
 
 flow/check_signal_layers.py stands in for the check. ``make
 chip-signal-layers`` runs it on the routed chip DEF with Metal5 as the top
@@ -560,8 +560,54 @@ layer, and it fails on any routed wire or via of a signal or clock net above
 Metal5, taking each via's top layer from the technology LEF and the DEF's own
 vias. The ports are reported apart. Its test runs in the same target and
 must fail on a copy of the DEF with a wire moved to TopMetal1 and on one with
-a via it cannot read. On release_1_3 it passed, and no routed net of
+a via it cannot read. On release_1_4 it passed, and no routed net of
 crx_chip lies above Metal5.
+
+Physical checks
+===============
+
+The sign-off command runs the kit's DRC deck without the kit's recommended
+rules. One of them, TM2.bR, asks for 5.0 um between TopMetal2 lines where at
+least one is wider than 5.0 um and the two run side by side for more than
+50 um. In release 1.3 the VDD and VSS rings, 10 um wide, stood 3.0 um apart
+and broke it on their south and north sides, at (1260.00, 332.26) and
+(1260.00, 2185.22). From release 1.4 they stand 5.0 um apart (section
+Power).
+
+flow/check_wide_space.py checks TM2.bR on the filled chip GDS. It measures
+the space on the merged TopMetal2 drawing layer, outside IND regions, with
+shielding by shapes in between, and keeps each pair with an edge on a part
+of the layer wider than 5.0 um. ``make chip-wide-space`` runs it, then its
+eleven drawn cases (flow/test_check_wide_space.py), and ``make signoff`` runs
+that target. On release 1.3's filled layout it fails with the two markers
+above, and on release 1.4's it passes with none (runs/release_1_4.rst).
+
+The check is the project's own because the kit's deck, run with its
+recommended rules on by ``make chip-recommended`` (KLayout 0.30.8), reports
+no TM2.bR marker on release 1.3's layout: it measures the layer against its
+own wide part, and the shielding of that two-layer measurement hides the
+pair; the same measurement without shielding finds it. The same probe
+reports the kit's recommended rule Pad.fR, listed in `Known limits`_.
+
+Release 1.4
+===========
+
+Release 1.4 sets crx_chip's VDD and VSS rings 5 um apart instead of 3 um,
+for the kit's rule TM2.bR (section `Physical checks`_), and is laid out
+again from crx_chip's floorplan. crx_core's layout, the RTL, pins, pad
+order, die, registers and record format are those of release 1.3, and ID
+still reads 0xC0A2. What changes for integration: the inner ring stands 2
+um outside the core instead of 4 um, crx_chip's GDS, netlists and
+parasitics are new, and its timing views differ from release 1.3's by a
+few ps.
+
+The run that built both levels from a clean checkout of commit a049096
+and ran the sign-off command on each, release_1_4, is recorded in
+runs/release_1_4.rst: crx_core SIGNOFF PASS, crx_chip SIGNOFF OPEN on its
+routing tool row only, and ``make chip-wide-space`` passed with no marker.
+In the release bars (``make release`` in the same clone) crx_core passed
+and crx_chip failed only on that tool row, which the bars do not allow to
+stay open.
 
 Release 1.3
 ===========
@@ -651,12 +697,20 @@ Known limits
   so they can be tighter than the chip. The netlists leave out cells without
   a signal pin (fill, I/O fillers, corners and the supply pads), as
   sign-off's do.
+- The kit's recommended rule Pad.fR (metal leaves a pad opening for at
+  least 7.0 um) is not met at the 72 bond pads: their metal reaches 3 um
+  beyond the opening toward the pad cell, which joins it on Metal2. ``make
+  chip-recommended`` reported 846 markers on release 1.4's filled layout,
+  459 on Metal2, 72 on each of Metal3 to TopMetal1 and 99 on TopMetal2, as
+  on release 1.3's. The bond pads are the flow platform's bondpad_70x70
+  cells beside the kit's pad cells, as placed by the pad ring script; the
+  sign-off command does not run this rule.
 
 Open items
 ==========
 
 - crx_chip:routing:top_layer, the tool row described in `Routing tool row`_.
-- Mutants that survive the bench in release_1_3's draws: crx_core's 3 and 18
+- Mutants that survive the bench in release_1_4's draws: crx_core's 3 and 18
   and crx_chip's 5, 93 and 95, argued in runs/mutant_survivors.rst to change
   no output. No proof was run for them.
 - The kit's extra rule decks are left out on crx_core, as at a release. They

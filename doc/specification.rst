@@ -2037,8 +2037,8 @@ Measured results
 
 The figures below come from release_1_0: ``make signoff`` from a clean
 checkout of commit c7daedf, the commit of release 1.0, which gave the same
-figures as the earlier run make_signoff_2. The figures of release 1.3 are in
-the README and in its run record, release_1_3. They use the sign-off command's extraction, at the slow corner for
+figures as the earlier run make_signoff_2. The figures of release 1.4 are in
+the README and in its run record, release_1_4. They use the sign-off command's extraction, at the slow corner for
 setup and at the fast corner for hold. The targets are the specification's.
 
 .. list-table::
@@ -2157,3 +2157,10 @@ Revision history
        sources at both levels in run release_1_3: crx_core SIGNOFF PASS,
        crx_chip SIGNOFF OPEN on its routing tool row only. Its run record
        gives the verdicts and figures of both levels.
+   * - 1.4
+     - crx_chip's VDD and VSS rings stand 5 um apart, for the kit's rule
+       TM2.bR (`Floorplan`_); the RTL and crx_core's layout are release
+       1.3's. Release 1.4 at commit a049096, crx_chip laid out again in run
+       release_1_4: crx_core SIGNOFF PASS, crx_chip SIGNOFF OPEN on its
+       routing tool row only. Its run record gives the verdicts and figures
+       of both levels.

@@ -22,8 +22,8 @@ versions, in [tools/README.rst](tools/README.rst).
 ## Targets and results
 
 Each figure names its run; the records are in runs/ (runs/runs.csv and a record of each deciding
-run). Unless a row says otherwise, the figures come from release_1_3 (runs/release_1_3.rst):
-`make signoff SIGNOFF_ARGS=--record` from a clean checkout of 4c76cc8, with an empty build folder
+run). Unless a row says otherwise, the figures come from release_1_4 (runs/release_1_4.rst):
+`make signoff SIGNOFF_ARGS=--record` from a clean checkout of a049096, with an empty build folder
 and HOME. Layout figures are at the slow corner (1.08 V, 125 C) with 5% OCV, and hold at the fast
 corner (1.32 V, -40 C), unless a row says otherwise.
 
@@ -38,6 +38,7 @@ corner (1.32 V, -40 C), unless a row says otherwise.
 | die at most 6.36e6 um2 (goal of the limits) | 6.3504e6 um2, 2.52 mm a side | sign-off goals of crx_chip |
 | signals on Metal1 to Metal5, grid on TopMetal1 and 2 | crx_core passes the routing check; crx_chip's routed nets stay within Metal5 (own check), its 54 ports sit on the bond pads' TopMetal2 (tool row) | sign-off routing; `make chip-signal-layers` |
 | static IR drop 1.5% per level | both levels pass the sign-off ir check | sign-off ir |
+| the kit's rule TM2.bR: 5.0 um beside a TopMetal2 line wider than 5.0 um over more than 50 um | 0 markers on crx_chip's filled GDS (own check; release_1_3's layout: 2, on its supply rings) | `make chip-wide-space` |
 | crx_core's global route without overflow | 2 tracks over on two Metal2 gcell edges at its west edge; detailed routing clean (pending list) | crx_core's flow |
 | replay speed at least 2.0 (goal of the limits) | 2.00: the lower of the workload rounds (2.05) and the staggered arrangements (2.00) | chip bench, workload run |
 | cells (planned size about 39,800) | synthesis 37,659 (crx_core) and 2,908 (crx_chip) | sign-off size figures |
@@ -46,10 +47,10 @@ corner (1.32 V, -40 C), unless a row says otherwise.
 
 ### Exit-criteria figures
 
-Written by `make exit-figures` from the reports of release_1_3 (also in doc/integration.rst);
+Written by `make exit-figures` from the reports of release_1_4 (also in doc/integration.rst);
 the capture slack is given for the I flops on the rising edge and the Q flops on the falling edge.
 
-<!-- written by verify/exit_figures.py from the reports of release_1_3 (4c76cc8) -->
+<!-- written by verify/exit_figures.py from the reports of release_1_4 (a049096) -->
 | figure | target | slow | fast | make target |
 |---|---|---|---|---|
 | lane 0 capture setup slack, rising edge, I | at least 0 | 1.694 ns | 1.865 ns | chip-clocks |
@@ -87,6 +88,26 @@ the capture slack is given for the I flops on the rising edge and the Q flops on
 
 ## Status
 
+Release 1.4 is commit a049096 (runs/release_1_4.rst); the commits after it change documents and
+records only. It sets crx_chip's VDD and VSS rings, 10 um wide, 5 um apart instead of 3 um, so that
+their TopMetal2 sides keep the kit's rule TM2.bR (5.0 um beside a line wider than 5.0 um over a
+run of more than 50 um), which the sign-off command's DRC does not run. flow/check_wide_space.py
+checks that rule on the filled chip GDS (`make chip-wide-space`, a step of `make signoff`): it
+fails on release 1.3's layout with the two markers of the rings, at (1260.00, 332.26) and
+(1260.00, 2185.22), and passes on release 1.4's. crx_chip is laid out again from its floorplan;
+crx_core, the RTL, pins, pad order and registers are release 1.3's, and ID still reads 0xC0A2.
+
+In release_1_4, `make signoff SIGNOFF_ARGS=--record` from a clean checkout of a049096 (64 min, 23
+of 23 steps passed):
+- crx_core: SIGNOFF PASS, 28 passed (setup +0.687 ns, hold +0.101 ns).
+- crx_chip: SIGNOFF OPEN, 29 passed, open only on its routing tool row (setup +1.326 ns, hold
+  +0.029 ns). All 96 of its gate-level runs pass.
+- Every project check passed, chip-wide-space among them (0 markers).
+- Release bars (`make release` in the same clone): crx_core SIGNOFF PASS (29 passed,
+  record 20 of 20); crx_chip SIGNOFF FAIL only on its routing tool row, which the bars do not allow
+  to stay open (30 passed, record 21 of 21); 54 min.
+- CI (.ci/run with an empty HOME) passed 11 of 11 on a clean clone of a049096 in 33 min.
+
 Release 1.3 is commit 4c76cc8 (runs/release_1_3.rst); the commits after it change documents and
 records only. Its detection pipes give the first detection of a symbol phase after capture is
 enabled or after a lane reset the sync start frame 0, so that a packet whose sync word begins in a
@@ -96,20 +117,9 @@ into one that begins earlier (Euporie-CRX Specification, section Correlator). Th
 run's part sync_first fails on the sources before the mend (19 of 96 first records late by 5 to 19
 samples) and passes after it, and the detection unit vectors, generated again from the reference
 model, fail 4 of 6 cases on the sources before the mend. Both levels are laid out again from these
-sources as a new run, and views/ and the pictures come from that layout.
-
-In release_1_3, `make signoff SIGNOFF_ARGS=--record` from a clean checkout of 4c76cc8 (74 min, 22
-of 22 steps passed):
-- crx_core: SIGNOFF PASS, 28 passed (setup +0.687 ns, hold +0.101 ns).
-- crx_chip: SIGNOFF OPEN, 29 passed, open only on its routing tool row (setup +1.326 ns, hold
-  +0.029 ns). All 96 of its gate-level runs pass.
-- Every project check passed.
-- Release bars (`make release` in the same clone, 58 min): crx_core SIGNOFF PASS (29 passed,
-  record 20 of 20); crx_chip SIGNOFF FAIL only on its routing tool row, which the bars do not allow
-  to stay open (30 passed, record 21 of 21).
-- CI (.ci/run with an empty HOME) passed 11 of 11 on a clean clone of 9c07e14 in 28 min, beside
-  that run, and on a clean clone of da9e370, which holds the records of release_1_3, in 29 min;
-  the commits after da9e370 change the README only.
+sources as a new run. In release_1_3, `make signoff` from a clean checkout of 4c76cc8 passed 22 of
+22 steps: crx_core SIGNOFF PASS, crx_chip SIGNOFF OPEN only on its routing tool row; in the release
+bars crx_core passed and crx_chip failed only on that row.
 
 Release 1.2 is commit 6bc9c23 (runs/release_1_2b.rst). It mends three faults of the replays: four
 replays granted close together replayed below twice real time (a replay now sends its backlog in
@@ -146,19 +156,26 @@ Closed:
 - The first sync start after capture on or a lane reset (part sync_first of channelizer: 19 of
   96 first records late before, none after; detection unit vectors: 4 of 6 cases fail before),
   runs/release_1_3.rst.
+- The kit's rule TM2.bR on crx_chip's supply rings (make chip-wide-space: 2 markers on release
+  1.3's layout, none on release 1.4's), runs/release_1_4.rst.
 
 Open:
 - crx_core's global route of release 1.3's sources ends with 2 tracks of overflow on two Metal2
   gcell edges at its west edge; detailed routing ends clean (signoff/pending).
 - crx_chip:routing:top_layer (tool row): the routing check counts the chip's ports on the bond
   pads' TopMetal2; flow/check_signal_layers.py stands in and finds no routed net above Metal5.
-  Tried again with the command's version 1.6d in release_1_3: unchanged.
+  Tried again with the command's version 1.6d in release_1_4: unchanged.
 - Surviving mutants: crx_core's 3 and 18 and crx_chip's 5, 93 and 95, argued in
   runs/mutant_survivors.rst to change no output (no proof run). Chip mutant 1 of release_1_2 is
   now caught by the ring run's age trials.
 - The kit's extra rule decks are left out on crx_core, as the command does at over 10,000 cells.
-- Release bars of crx_chip (release_1_3): SIGNOFF FAIL only on its routing tool row, which the
+- Release bars of crx_chip (release_1_4): SIGNOFF FAIL only on its routing tool row, which the
   bars do not allow to stay open; crx_core passes them.
+- The kit's recommended rule Pad.fR, which the sign-off command does not run: `make
+  chip-recommended` finds 846 markers at the 72 bond pads, whose metal reaches 3 um beyond the pad
+  opening where the rule asks for 7 um (integration notes, Known limits). Not mended.
+- The kit's DRC deck with its recommended rules, as run here (KLayout 0.30.8), reports no TM2.bR
+  marker even on release 1.3's rings, so flow/check_wide_space.py stands in for it.
 - No bench case places a sync word less than 8 x TAPS samples into a lane, where its replay
   starts from frame 0 up to 23 samples into it; that bound rests on the Correlator section's
   reasoning, not on a run.
@@ -174,7 +191,7 @@ Known limits of the design are listed in doc/integration.rst.
     make bench       # the chip bench alone
     make powerup     # the idle and spi runs from 16 random start states each
 
-A whole `make signoff` takes about 74 minutes on eight threads (release_1_3); `SIGNOFF_ARGS=--record`
+A whole `make signoff` takes about 64 minutes on eight threads (release_1_4); `SIGNOFF_ARGS=--record`
 renews runs/signoff.csv. The other targets and the folders of the repository are listed in
 doc/integration.rst, section Building from the repository.
 
