@@ -421,6 +421,13 @@ and the last line counts them.
        timing over both levels
    * - ``make chip-spi-timing``
      - the SPI capture slack at both corners
+   * - ``make chip-wide-space``
+     - the kit's rule TM2.bR on the filled chip GDS, by the project's own
+       check, and the check's drawn cases
+   * - ``make chip-recommended``
+     - a probe, outside ``make signoff``: the kit's tables that hold its
+       recommended rules, with those rules on, on the filled chip GDS; it
+       fails on the Pad.fR markers listed in `Known limits`_
    * - ``make power``
      - idle and full-load standard-cell power from the bench's activity
    * - ``make scan-sim scan-sim-chip xcheck xcheck-netlist``

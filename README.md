@@ -173,7 +173,8 @@ Open:
   bars do not allow to stay open; crx_core passes them.
 - The kit's recommended rule Pad.fR, which the sign-off command does not run: `make
   chip-recommended` finds 846 markers at the 72 bond pads, whose metal reaches 3 um beyond the pad
-  opening where the rule asks for 7 um (integration notes, Known limits). Not mended.
+  opening where the rule asks for 7 um (Euporie-CRX Integration Notes, section Known limits). Not
+  mended.
 - The kit's DRC deck with its recommended rules, as run here (KLayout 0.30.8), reports no TM2.bR
   marker even on release 1.3's rings, so flow/check_wide_space.py stands in for it.
 - No bench case places a sync word less than 8 x TAPS samples into a lane, where its replay
