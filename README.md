@@ -106,7 +106,10 @@ of 23 steps passed):
 - Release bars (`make release` in the same clone): crx_core SIGNOFF PASS (29 passed,
   record 20 of 20); crx_chip SIGNOFF FAIL only on its routing tool row, which the bars do not allow
   to stay open (30 passed, record 21 of 21); 54 min.
-- CI (.ci/run with an empty HOME) passed 11 of 11 on a clean clone of a049096 in 33 min.
+- CI (.ci/run with an empty HOME) passed 11 of 11 on a clean clone of a049096 in 33 min, and on a
+  clean clone of 61fffa4, which holds the records of release_1_4, in 25 min; the commits after
+  61fffa4 change the README and the integration notes only, and the documents check passes on
+  them.
 
 Release 1.3 is commit 4c76cc8 (runs/release_1_3.rst); the commits after it change documents and
 records only. Its detection pipes give the first detection of a symbol phase after capture is
